@@ -1,0 +1,203 @@
+.. ============================================================================
+.. design_review.rst : architecture review findings and their fixes
+.. ============================================================================
+
+============================
+Rishikesh-SYNC design review
+============================
+
+The Rishikesh-SYNC architecture was reviewed against the requirements before
+design work, by working concrete cases through it and recomputing its
+budgets. Findings R1 to R13 are those of the Rishikesh-SYNC plan review.
+Findings P1 to P5 come from a second review of the same architecture. Each of
+them holds for the architecture and is fixed in the design as specified in
+the Rishikesh-SYNC specification.
+
+
+1. Findings
+===========
+
+The table below gives every finding with its failing case, its severity, the
+fix or the reason for none, and the testbench run, layout run or script that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 11 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ``spi_cs_n`` reset the whole SPI slave, request toggle included.
+       After a write left the toggle at 1, the rise of ``spi_cs_n`` returned
+       it to 0, and the ``clk`` side took a second request with reset
+       address and data (a write of 0 to address 0).
+     - blocks a requirement
+     - ``spi_cs_n`` resets only the bit counter and shift register. The
+       request toggles and the held command, address and data are reset by
+       ``rst_n`` alone.
+     - ``spi_resets``, ``host_access``
+   * - R2
+     - A reset synchronizer on ``spi_sclk`` released the SPI side only after
+       two edges of the first transfer, so the command byte was shifted by
+       two bits (a write to 0x05 became one to 0x14).
+     - blocks a requirement
+     - No ``spi_sclk`` synchronizer. ``rst_n`` resets the SPI side directly,
+       and the first ``spi_sclk`` edge comes at least 100 ns after its
+       release.
+     - ``spi_resets``
+   * - R3
+     - Readback and clear shared the engine ports with the read-modify-write.
+       A clear at t + 1 was overwritten by the write-back at t + 3, a
+       readback at t + 3 met a write to the same address, two writes met on
+       port B, and under the power virus no free cycle ever came.
+     - blocks a requirement
+     - Readback, preset and clear are served only with ``RUN`` = 0, the
+       engines drained and no MBIST or clear busy. Otherwise they are
+       refused with a status flag. Access is indirect with a ready bit.
+     - ``host_access``
+   * - R4
+     - Scan shift passed a 0 through the output flop of the reset
+       synchronizer, which cleared about 9,000 flops in mid-shift.
+       ``spi_cs_n`` high held the SPI segment in reset.
+     - blocks the scan hand-off
+     - In test mode every asynchronous reset comes from the ``rst_n`` pad
+       through a multiplexer after its synchronizer, and the ``spi_cs_n``
+       reset is gated off.
+     - Netlist scan-shift simulation, a flush of all 8 chains with ``rst_n``
+       high.
+   * - R5
+     - MBIST could meet a readback (BIST data returned as a bin), a clear
+       (ignored), live frames (FIFO pointers moved over unwritten rows) and
+       the SRAM rule of no access in the cycles around a change of
+       ``BIST_EN``.
+     - blocks a requirement
+     - A start is refused with ``RUN`` set. The BIST enables rise one cycle
+       before the first operation and fall one cycle after the last, with
+       the memory enables low. No frame is admitted, readback and clear are
+       refused, and the FIFO is emptied at done.
+     - ``mbist``, and the netlist MBIST simulation.
+   * - R6
+     - A workload whose fine phase rose by one slot a crossing lost the
+       slot-0 hit after each slot-7 hit, because the pulse was still high in
+       the reference slot. It gave 10.5 updates and 2.625 hits a cycle, and
+       averaging over the pipeline fill also fell below 12.0.
+     - blocks the workload figures
+     - The workload phase steps down (7 − n mod 8) with pulses of 5 ns or
+       more, and the figures are counted over 20,000 cycles from the first
+       bin update. A hit needs a low sample in the slot before its leading
+       edge.
+     - ``workload``, and the encoder case of slot 7 then slot 0 in
+       ``review_cases``.
+   * - R7
+     - The pad ring was sized without the 70 um bond pads and the 70 um
+       seal-ring offset outside the pad cells. It needs
+       26 × 80 + 2 × 180 + 2 × 140 = 2,720 um, not 2.45 mm, and the die
+       never grows after freeze.
+     - blocks a requirement
+     - The die is computed at freeze from the pad LEF, the bond pads and the
+       seal ring. It is at least 2,720 um and pad-limited.
+     - The die computation of the RTL-freeze record, and the floorplan check
+       in CI (pad sides, die and core).
+   * - R8
+     - The falling edge of the ``clk`` pad takes 0.68 to 0.94 ns at the slow
+       corner against 0.13 to 0.37 ns for the rising edge. Falling-edge
+       samplers start about 0.55 ns late, which is 0.55 ns of skew before
+       any tree and about 4.1 ns of insertion at a far sampler.
+     - risks sign-off
+     - Insertion and skew are measured at the active edge of each sink. The
+       falling-edge sampler flops get a branch about 0.55 ns shorter. The
+       effect on the slot widths is stated in the specification.
+     - The project's clock script at every corner on the routed layout.
+   * - R9
+     - SRAM power was taken as 37.7 uW/MHz once per macro (69 mW). Each
+       histogram macro reads and writes every cycle (8.4 mW), so the SRAMs
+       take about 106 mW and the power virus 190 to 240 mW.
+     - risks sign-off
+     - Power re-estimated. The grid is planned for about 250 mA per rail at
+       1.25 times the power, densest over the array.
+     - The first power and IR run of the routed layout.
+   * - R10
+     - The 10 pF board load exceeds the Liberty capacitance limit of every
+       output pad (0.66, 2.1 and 2.6 pF), so the electrical check fails. A
+       4 mA pad on ``spi_miso`` needs 10.4 ns of its 10 ns.
+     - risks sign-off
+     - 16 mA pads on every output. Each outer pad pin is listed as a macro
+       pin of the sign-off configuration with the board-load reason. The pad
+       delay (about 4.3 ns) is in the budgets.
+     - The sign-off electrical and port-budget checks.
+   * - R11
+     - Frames of an odd number of 16-bit words left a half-filled 32-bit
+       row. Either the last word waited for the next frame, or a masked
+       rewrite of the row met a read of it.
+     - blocks a requirement
+     - An open half row is held in a 16-bit register, only whole rows are
+       written, and the reader takes a lone last word from the register.
+     - ``derandomizer``, with isolated frames of 2, 3 and 6 hits.
+   * - R12
+     - The 12-hit cap dropped hits silently, and always from channels 12 to
+       47 under overload.
+     - risks a requirement
+     - First fixed by a flag, a counter and a rotating start group. Now
+       superseded by the fix of P2, which removes the cap. A crossing that
+       is dropped is dropped whole and counted.
+     - ``traffic`` (a crossing of 48 hits against the model), ``workload``
+       (``ZS_DROP_COUNT`` after the run).
+   * - R13
+     - A ceiling of 58,000 cells with the size check's 1.5 allowance admits
+       87,000 cells against about 29,000.
+     - none taken
+     - The specification's ceiling is twice the estimate, because synthesis
+       settings alone move the count by half. The size is held by the count
+       at first synthesis and by ``DELAY_DEPTH``. Logic is never added or cut
+       to reach a size.
+     - The first-synthesis cell count in the run records.
+   * - P1
+     - The crossing phase counter runs free from an asynchronously released
+       reset. If the ``fc_bcr`` edge is detected in phase 3, one cycle of
+       synchronizer variation moves the load by a whole crossing, and chips
+       released two cycles apart split the machine crossing differently.
+     - blocks a requirement
+     - The first ``fc_bcr`` after reset also loads the phase counter, so
+       that command edges are detected in mid-crossing (specification,
+       section 7.2).
+     - ``fast_commands``
+   * - P2
+     - Hits beyond the twelfth were discarded even with the readout idle. A
+       crossing of 20 hits followed by 10 empty crossings lost 8 hits,
+       although its frame needed 13 words and 512 were free.
+     - blocks a requirement
+     - A queue of 4 crossing records in the zero-suppressor. Each crossing
+       takes the cycles it needs. A crossing that finds the queue full is
+       dropped whole and counted, without a count-0 header (specification,
+       section 5.2).
+     - ``traffic``, and the case of 20 hits then 10 empty crossings in
+       ``review_cases``.
+   * - P3
+     - ``rst_n`` during an SPI transfer reset the held command and address
+       to 0 while the bit counter kept counting, so the rest of the transfer
+       issued a false write to register 0.
+     - blocks a requirement
+     - ``rst_n`` sets a void flag that blocks SPI requests until the next
+       transfer starts (specification, section 8.2).
+     - ``spi_resets``
+   * - P4
+     - MBIST started with frames in the FIFO sent test patterns as data.
+     - blocks a requirement
+     - At a start, admission stops, and the frame in progress and the FIFO
+       drain through the port (at most about 1,024 cycles) before the BIST
+       enables rise (specification, section 9.1).
+     - ``mbist``
+   * - P5
+     - ``RUN`` could be set while MBIST owned the histogram memories.
+     - blocks a requirement
+     - A write that sets ``RUN`` between MBIST start and done is refused and
+       flagged in ``STATUS.RUN_REFUSED`` (specification, section 9.3).
+     - ``mbist``
+
+R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
+script and power and IR run follow the first layout. R4 and the netlist part
+of R5 are covered by the netlist simulations delivered at hand-off.
