@@ -418,7 +418,7 @@ Bit   Name               Access   Meaning
 10    ``MBIST_BUSY``     RO       MBIST runs, from the accepted start to done
 11    ``MBIST_DONE``     RO       the last MBIST has finished
 12    ``MBIST_FAIL``     RO       OR of ``MBIST_RESULT`` bits 12:0
-13    ``DRAINED``        RO       ``RUN`` = 0 and no update or clear in flight
+13    ``DRAINED``        RO       ``RUN`` = 0 for 15 cycles, no update or clear in flight
 ===== ================== ======== ===============================================
 
 ``HIST_READY`` clears at every ``HIST_ADDR`` or ``HIST_DATA`` write, accepted
@@ -481,7 +481,7 @@ Bits     Name      Meaning
 
 The fail bits are cleared by an accepted start and are final when done is 1.
 After a passing BIST every bin and every FIFO word is 0. ``MBIST_DONE`` is
-set at most 6,200 cycles (44 us) after the start takes effect.
+set at most 6,300 cycles (45 us) after the start takes effect.
 
 7.5 Counters
 ------------

@@ -190,9 +190,10 @@ clears them, or runs MBIST, which leaves every bin at 0, before counting.
 The host reaches the bins through three requests. Each is served only when
 ``RUN`` = 0, the engines are drained, no MBIST is busy and no clear is in
 progress. Otherwise the request is refused, ``STATUS.HIST_REFUSED`` is set and
-no bin changes. The engines drain within 16 cycles after ``RUN``
-falls, so every SPI request that follows the write clearing ``RUN`` finds them
-drained.
+no bin changes. The engines count as drained 15 cycles after ``RUN``
+falls, once no update or clear is in flight, because the front end still
+feeds them for up to three cycles after ``RUN`` falls. Every SPI request that
+follows the write clearing ``RUN`` therefore finds them drained.
 
 - Readback. A write of ``HIST_ADDR`` selects the engine and bin. ``HIST_READY``
   clears at the write and sets within 8 cycles, when ``HIST_DATA`` holds the
@@ -390,9 +391,9 @@ clears.
      - Clears
    * - ``rst_n`` low
      - 28.4 ns (4 ``clk`` periods)
-     - Every flop of the chip, delay lines included. The SPI bit counter is
-       parked at its end count until ``spi_cs_n`` rises. SRAM contents are
-       kept.
+     - Every flop of the chip, delay lines included, except the SPI bit
+       counter, shift register and command, which only ``spi_cs_n`` clears
+       in functional mode. SRAM contents are kept.
    * - ``spi_cs_n`` high
      - 100 ns
      - The SPI bit counter and shift register, and ``spi_miso``.
@@ -437,10 +438,11 @@ other is in reset.
   ``spi_sclk`` synchronizer. ``rst_n`` sets a void flag that blocks every
   request and holds ``spi_miso`` at 0. The flag clears at the first
   ``spi_sclk`` rising edge with the bit counter at 0, which is the first
-  edge of the next transfer. Because ``rst_n`` parks the bit counter at its
-  end count until ``spi_cs_n`` rises, the rest of an interrupted transfer
-  never looks like a new one. A transfer cut by ``rst_n`` therefore does
-  nothing, and the next one works.
+  edge of the next transfer. ``rst_n`` leaves the bit counter alone, so the
+  rest of an interrupted transfer keeps counting and never looks like a new
+  one. A transfer cut by ``rst_n`` after its first rising edge therefore does
+  nothing, and the next one works. A transfer whose first rising edge comes
+  after the release is served normally, because nothing of it was lost.
 - ``spi_cs_n`` high alone resets the bit counter and shift register and
   nothing else. The request toggles, the held command, address and data, and
   the whole ``clk`` domain are untouched. A transfer cut before its issue
@@ -498,15 +500,15 @@ with one operation per cycle at each macro.
    * - Enables fall
      - One cycle after the last operation, with both memory enables low.
      - 1
-   * - Flush
-     - The FIFO pointers reset, ``MBIST_DONE`` is set and ``MBIST_BUSY``
-       clears.
-     - 1
+   * - Settle and flush
+     - The pipeline empties, the FIFO pointers reset, ``MBIST_DONE`` is set
+       and ``MBIST_BUSY`` clears.
+     - 8
 
 Each pass runs the elements ⇑(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1),
 ⇓(r1, w0) and ⇑(r0) over the 256 addresses, 10 operations per address. Value
 0 is the all-zeros word and value 1 the all-ones word. ``MBIST_DONE`` is set
-at most 6,200 cycles (44 us) after the start takes effect.
+at most 6,300 cycles (45 us) after the start takes effect.
 
 The sequencer drives one bus through two pipeline stages to a collar at each
 macro, and the collar registers the BIST inputs at the macro. The collar

@@ -12,7 +12,8 @@ module crossing_timer (
   output logic [9:0] crossing_number,
   output logic [2:0] crossing_offset,
   output logic [9:0] label_number,
-  output logic [2:0] label_offset
+  output logic [2:0] label_offset,
+  output logic       crossing_end
 );
 
   logic       bcr_sync;
@@ -76,6 +77,10 @@ module crossing_timer (
   assign align      = bcr_rise & ~aligned;
   assign next_phase = align ? 2'd1 : phase + 2'd1;
   assign boundary   = (next_phase == 2'd0);
+
+  // The front end registers its records on this strobe and not on phase 3,
+  // because the first fc_bcr can skip a boundary.
+  assign crossing_end = boundary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -11,6 +11,7 @@ module front_end #(
   input  logic [47:0]     hit_in,
   input  logic [48*7-1:0] channel_tap,
   input  logic [47:0]     channel_enable,
+  input  logic            crossing_end,
   input  logic [1:0]      phase,
   input  logic [9:0]      label_number,
   input  logic [2:0]      label_offset,
@@ -33,6 +34,8 @@ module front_end #(
   logic            record_run;
   logic [2:0]      record_offset;
   logic [1:0]      next_channel;
+  logic [1:0]      stream_channel;
+  logic            stream_busy;
   logic [11:0]     next_valid;
   logic [12*3-1:0] next_fine;
   logic [3:0]      group_hit;
@@ -63,7 +66,7 @@ module front_end #(
   end
 
   assign enabled_hit = channel_hit & channel_enable;
-  assign record_next = (phase == 2'd3);
+  assign record_next = crossing_end;
 
   // Crossing record, clocked once a crossing
   // RUN is held with the record so that a crossing is counted whole or not at
@@ -101,8 +104,24 @@ module front_end #(
 
   // Engine hit streams
   // Channel 0 of each engine is taken from the delay lines at the boundary
-  // itself, so channel j reaches the engine in cycle j of the crossing.
-  assign next_channel = phase + 2'd1;
+  // itself, so channel j reaches the engine in cycle j of the crossing. A
+  // counter, not the phase, walks channels 1 to 3 once per record, because
+  // the crossing that the first fc_bcr lengthens repeats phases and a channel
+  // sent twice within three cycles would meet its own write-back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_channel <= 2'd0;
+      stream_busy    <= 1'b0;
+    end else if (record_next) begin
+      stream_channel <= 2'd1;
+      stream_busy    <= 1'b1;
+    end else if (stream_busy) begin
+      stream_channel <= stream_channel + 2'd1;
+      stream_busy    <= (stream_channel != 2'd3);
+    end
+  end
+
+  assign next_channel = record_next ? 2'd0 : stream_channel;
 
   always_comb begin
     for (int engine = 0; engine < 12; engine++) begin
@@ -112,7 +131,7 @@ module front_end #(
         next_valid[engine]       = enabled_hit[4*engine] & run;
         next_fine[3*engine +: 3] = channel_fine[12*engine +: 3];
       end else begin
-        next_valid[engine]       = group_hit[next_channel] & record_run;
+        next_valid[engine]       = group_hit[next_channel] & record_run & stream_busy;
         next_fine[3*engine +: 3] = group_fine[3*next_channel +: 3];
       end
     end

@@ -39,6 +39,13 @@ module readout_port (
     end
   end
 
+  // The port's multicycle constraint rests on this: the data registers
+  // change only at the edge where dout_clk rises.
+  launch_edge_only : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((data != $past(data)) || (frame != $past(frame))) |-> $past(launch)
+  );
+
   // scan chain outputs
   assign dout       = test_mode ? {data[15:8], scan_out} : data;
   assign dout_frame = frame;

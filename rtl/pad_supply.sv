@@ -1,0 +1,40 @@
+// ============================================================================
+// pad_supply.sv : core and IO supply pad cell wrapper
+// ============================================================================
+
+module pad_supply #(
+  parameter string KIND = "VDD"
+) ();
+
+  // Supply pins join the ring by abutment.
+  if (KIND == "VSS") begin : g_vss
+    sg13g2_IOPadVss u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end else if (KIND == "IOVDD") begin : g_iovdd
+    sg13g2_IOPadIOVdd u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end else if (KIND == "IOVSS") begin : g_iovss
+    sg13g2_IOPadIOVss u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end else begin : g_vdd
+    sg13g2_IOPadVdd u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end
+
+endmodule
