@@ -48,3 +48,75 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+# ----------------------------------------------------------------------------
+# Output pads
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_dout_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "the 16 mA output pad's Liberty capacitance limit (2.1 pF) lies below the 10 pF board load; its tables reach 15 pF"
+
+# ----------------------------------------------------------------------------
+# Crossings: asynchronous inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hit_in"]
+reason = "discriminator outputs, asynchronous to clk; each is sampled by a two-flop synchronizer on each clk edge at its pad"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["fc_bcr", "fc_cal"]
+reason = "fast commands from the board, asynchronous to clk and held for two crossings; a two-flop synchronizer and an edge detector take them"
+
+# ----------------------------------------------------------------------------
+# Crossings: reset
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spi.*"]
+modes  = ["func", "mbist"]
+reason = "the SPI side is reset straight from the pad with no spi_sclk synchronizer; rst_n is released at least 100 ns before the first spi_sclk edge, or inside a transfer that the void flag then discards"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the clk domain is released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode takes every asynchronous reset straight from the pad, past its synchronizer, so that scan shift never fires a reset; the tester holds rst_n high during shift"
+
+# ----------------------------------------------------------------------------
+# Crossings: SPI and clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spi.wr_toggle", "u_spi.rd_toggle"]
+modes  = ["func", "mbist"]
+reason = "write and read request toggles from spi_sclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.rd_ack_toggle"]
+modes  = ["func", "mbist"]
+reason = "read acknowledge toggle from clk back into spi_sclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi.wr_addr", "u_spi.wr_data", "u_spi.rd_addr"]
+modes  = ["func", "mbist"]
+reason = "held from the request until the next one; the clk side takes them through a clock gate that the synchronized toggles enable"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rd_data"]
+modes  = ["func", "mbist"]
+reason = "held from the acknowledge until the next read; the SPI side loads it into its shift register only once the synchronized acknowledge matches its request"
