@@ -706,8 +706,19 @@ cut to reach a size.
 ``DELAY_DEPTH`` is the sizing parameter. It starts at 8 and may be set from
 6 to 10, and it is fixed at the first synthesis to the value that comes
 nearest 29,000 cells. It sets only the alignment range, 0 to
-8 · DELAY_DEPTH − 1 slots (0 to 63 slots, or 224 ns, at a depth of 8).
-The delay depth is 8.
+8 · DELAY_DEPTH − 1 slots. The first synthesis gave the counts below
+(run record "Delay depth at first synthesis").
+
+===== ============ ========== ===================================
+Depth Cells (all)  Flops      Alignment range
+===== ============ ========== ===================================
+6     25,138       7,913      0 to 47 slots (167 ns)
+8     26,620       8,681      0 to 63 slots (224 ns)
+10    28,350       9,449      0 to 79 slots (281 ns)
+===== ============ ========== ===================================
+
+The delay depth is 10, the value nearest 29,000 cells within the accepted
+range. The counts include the 94 pads and 13 macros.
 
 
 14. Floorplan

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module delay_line #(
-  parameter int DELAY_DEPTH = 8
+  parameter int DELAY_DEPTH = 10
 ) (
   input  logic       clk,
   input  logic       rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module reg_file #(
-  parameter int DELAY_DEPTH = 8
+  parameter int DELAY_DEPTH = 10
 ) (
   input  logic           clk,
   input  logic           rst_n,

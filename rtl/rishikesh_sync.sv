@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rishikesh_sync #(
-  parameter int DELAY_DEPTH = 8
+  parameter int DELAY_DEPTH = 10
 ) (
   input  logic [47:0] hit_in,
   output logic [15:0] dout,
