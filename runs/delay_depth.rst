@@ -7,7 +7,8 @@ Delay depth at first synthesis
 
 The first synthesis of the complete RTL was run at the three delay depths
 that bound the accepted range, with the project's synthesis script at the
-slow corner (commit 7c45fb0 RTL, depth set in a copy of the top). The
+slow corner, on the RTL as it stood just before commit 7c45fb0 (the depth
+set in a copy of the top). The
 specification plans about 29,000 cells and accepts a depth from 6 to 10.
 
 ===== ============ ============ ========== ======== ======
