@@ -1,0 +1,69 @@
+# ============================================================================
+# tools.mk : command lines of the synthesis and layout tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL    ?= gatesyn
+LAYOUT_TOOL   ?= /usr/local/bin/laypnr
+SIM_TOOL      ?= poppy
+EQUIV_TOOL    ?= eqcheck
+FLOW_HOME     ?= /opt/orfs/flow
+
+PROJECT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SYNTH_DIR     := $(PROJECT_ROOT)/build/synth
+FLOW_DIR      := $(PROJECT_ROOT)/build/flow
+NETLIST       := $(SYNTH_DIR)/rishikesh_sync.v
+FLOW_SDC      ?= $(PROJECT_ROOT)/constraints/func.sdc
+FLOW_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/rishikesh_sync/base
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+RTL_FILES := $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+
+$(NETLIST): $(RTL_FILES) $(FLOW_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_ROOT) && SYNTH_SDC=$(FLOW_SDC) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	@cat $(SYNTH_DIR)/cells.rpt | tail -6
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Each stage is called by its do- target, which runs it from the previous
+# stage's saved database without the flow's own dependency checks.
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  OPENROAD_EXE=$(LAYOUT_TOOL) \
+  SYNTH_NETLIST_FILES=$(NETLIST) \
+  SDC_FILE=$(FLOW_SDC)
+
+.PHONY: layout-netlist layout-floorplan layout-place layout-placed
+
+# One stage again from its predecessor's database, as in layout-step-3_4_place_resized.
+layout-step-%:
+	$(FLOW_MAKE) do-$*
+
+layout-netlist: $(NETLIST)
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_MAKE) do-yosys do-1_synth
+
+layout-floorplan:
+	$(FLOW_MAKE) do-floorplan
+
+layout-place:
+	$(FLOW_MAKE) do-place
+
+layout-placed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-place
