@@ -1,0 +1,110 @@
+# ============================================================================
+# config.mk : layout settings of the chip for the flow
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_DIR   := $(PROJECT_ROOT)/flow
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM            = ihp-sg13g2
+export DESIGN_NAME         = rishikesh_sync
+export DESIGN_NICKNAME     = rishikesh_sync
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/rishikesh_sync.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries: cells, pads and the two-port SRAM at both timing corners
+# ----------------------------------------------------------------------------
+
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export LIB_FILES      = $(TYP_LIB_FILES)
+
+# The platform adds the pad views itself once a pad ring script is named.
+export LOAD_ADDITIONAL_FILES = 1
+
+# Pads are never logic, and scan flops come only from the flop swap.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold \
+                        sg13g2_dfrbp_2 sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die, pad-limited: 26 pads of 80 um on the west and north sides, 3 I/O
+# fillers of 1 um beside the supply pads, 2 corners of 180 um, and a 70 um
+# bond pad and 70 um seal-ring offset outside the pads on each side:
+# 26 x 80 + 3 x 1 + 2 x 180 + 2 x 140 = 2,723 um.
+# Core: 50 um inside the pads' inner edge (320 um from the die edge) for the
+# supply ring, snapped to 0.48 um sites and 3.78 um rows (4,131 x 524).
+export DIE_AREA  = 0 0 2723 2723
+export CORE_AREA = 370.08 370.44 2352.96 2351.16
+
+# Pad ring, tracks and the keep-out. The kit's supply pads break rule Cnt.b
+# where they abut another pad, so 1 um fillers stand beside them.
+export IO_SUPPLY_GAP        = 1
+export FOOTPRINT_TCL        = $(LAYOUT_DIR)/pad_ring.tcl
+export MAKE_TRACKS          = $(LAYOUT_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(LAYOUT_DIR)/route_layers.tcl
+export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/floorplan_post.tcl
+export DONT_BUFFER_PORTS    = 1
+export REMOVE_ABC_BUFFERS   = 1
+
+# Macros and placement guides. Each pair of SRAM rows faces a logic channel
+# that holds two engines' logic, about 17,000 um2 each with scan flops:
+# 120 um less two 10 um halos leaves 100 um x 703 um, about half full.
+export MACRO_PLACE_HALO     = 10 10
+export MACRO_CHANNEL        = 120
+export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/placement_guides.tcl
+export TAPCELL_TCL          = $(LAYOUT_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL              = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(LAYOUT_DIR)/pdn_post.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS  = -random_seed 1
+export POST_RESIZE_TCL        = $(LAYOUT_DIR)/resize_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/placed_def.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Timing repair, clock tree and routing
+# ----------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.1
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+export OR_SEED            = 1
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+export NUM_CORES = 8

@@ -1,0 +1,113 @@
+# ============================================================================
+# pad_straps.tcl : core supply pads wired to the supply ring
+# ============================================================================
+
+# Each core supply pad gets one strap into the ring, so the core draws its
+# current from these pads alone. VDD leaves its pad on TopMetal2 and VSS on
+# TopMetal1 (west and east: on TopMetal2 over a TopMetal1 landing), so that
+# neither crosses the other ring on its own layer. The vias come from the
+# grid of existing wires defined below.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set ::layer(TopMetal1) [$tech findLayer TopMetal1]
+set ::layer(TopMetal2) [$tech findLayer TopMetal2]
+set strap_width [ord::microns_to_dbu 60.0]
+
+# VDD is the outer ring and VSS the inner one; a strap ends at the inner
+# edge of its own ring.
+set reach(VDD) [ord::microns_to_dbu [expr {$::ring_offset + $::ring_width + $::ring_spacing}]]
+set reach(VSS) [ord::microns_to_dbu $::ring_offset]
+
+proc pin_depth {master pin layer_name} {
+  # Distance from the pad's outer edge to the core-most edge of the pin on
+  # this layer, and from the outer edge to that shape's start.
+  set top 0
+  set bottom 0
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq $layer_name && [$box yMax] > $top} {
+        set top [$box yMax]
+        set bottom [$box yMin]
+      }
+    }
+  }
+  return [list $bottom $top]
+}
+
+proc add_strap {net layer_name x0 y0 x1 y1} {
+  set layer $::layer($layer_name)
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $layer [expr {min($x0,$x1)}] [expr {min($y0,$y1)}] \
+    [expr {max($x0,$x1)}] [expr {max($y0,$y1)}] STRIPE
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_IOPad(Vdd|Vss)$} [$master getName] -> kind]} {
+    continue
+  }
+  set net_name [string toupper $kind]
+  set net [$block findNet $net_name]
+  set box [$inst getBBox]
+
+  # Side of the die, and the pad's outer edge and centre along the row.
+  if {[$box xMax] <= [$core xMin]} {
+    set side west
+  } elseif {[$box xMin] >= [$core xMax]} {
+    set side east
+  } elseif {[$box yMax] <= [$core yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  set vertical_row [expr {$side in {west east}}]
+  if {$vertical_row} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+
+  if {$net_name eq "VDD"} {
+    lassign [pin_depth $master vdd TopMetal2] pin_start pin_end
+    set segments [list TopMetal2 $pin_start]
+  } else {
+    lassign [pin_depth $master vss TopMetal1] pin_start pin_end
+    if {$vertical_row} {
+      set segments [list TopMetal1 $pin_start TopMetal2 $pin_start]
+    } else {
+      set segments [list TopMetal1 $pin_start]
+    }
+  }
+
+  foreach {layer_name start} $segments {
+    # From the pin to the ring, or for a landing only over the pin.
+    set landing [expr {[llength $segments] == 4 && $layer_name eq "TopMetal1"}]
+    switch $side {
+      west {
+        set a [expr {[$box xMin] + $start}]
+        set b [expr {$landing ? [$box xMin] + $pin_end : [$core xMin] - $reach($net_name)}]
+      }
+      east {
+        set a [expr {[$box xMax] - $start}]
+        set b [expr {$landing ? [$box xMax] - $pin_end : [$core xMax] + $reach($net_name)}]
+      }
+      south {
+        set a [expr {[$box yMin] + $start}]
+        set b [expr {$landing ? [$box yMin] + $pin_end : [$core yMin] - $reach($net_name)}]
+      }
+      north {
+        set a [expr {[$box yMax] - $start}]
+        set b [expr {$landing ? [$box yMax] - $pin_end : [$core yMax] + $reach($net_name)}]
+      }
+    }
+    set half [expr {$strap_width / 2}]
+    if {$vertical_row} {
+      add_strap $net $layer_name $a [expr {$centre - $half}] $b [expr {$centre + $half}]
+    } else {
+      add_strap $net $layer_name [expr {$centre - $half}] $a [expr {$centre + $half}] $b
+    }
+  }
+}

@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. README.rst : layout runs of the chip and their results
+.. ===========================================================================
+
+Layout runs
+===========
+
+Each run below took the synthesized netlist of the full chip through the
+floorplan and placement stages of the flow, at the slow corner (1.08 V,
+125 C) for setup and the fast corner (1.32 V, -40 C) for hold, in the
+functional mode, with ideal clocks and placement parasitics. Every figure
+comes from the run named in its row, and each run has a record beside this
+file.
+
+1. Results
+----------
+
+The table lists the stage each run reached and its figures after detailed
+placement. WNS and TNS count all path groups; the forwarded clock
+``dout_clk`` has no latency until the clock tree is built, which alone
+leaves -4.0 to -5.6 ns on the output port in runs 03 to 06. Overflow and DRC counts
+wait for global and detailed routing.
+
+===  ==========================  ===========  ===========  ==========  ========  =====  ==============
+Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow  DRC    Cell area, um2
+===  ==========================  ===========  ===========  ==========  ========  =====  ==============
+01   floorplan, skeleton top     no paths     no paths     n/a         n/a       n/a    n/a
+02   detailed placement          -15.300      -1,642.7     -0.277      n/a       n/a    2,077,659
+03   detailed placement          -14.806      -3,320.9     -0.278      n/a       n/a    2,129,046
+04   detailed placement          -17.281      -320.8       n/a         n/a       n/a    2,067,654
+05   detailed placement          -4.029       -67.4        -0.275      n/a       n/a    2,069,120
+06   detailed placement          -5.633       -76.0        -0.274      n/a       n/a    2,062,998
+===  ==========================  ===========  ===========  ==========  ========  =====  ==============
+
+The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
+against the core of 3.928 mm2.
+
+2. Records
+----------
+
+* ``01_skeleton.rst``: pad ring, grid and scan swap on a stand-in top.
+* ``02_first_placement.rst``: unit guides by register name only.
+* ``03_connectivity_guides.rst``: logic joins its unit's guide.
+* ``04_placement_repair.rst``: setup repair before legalisation.
+* ``05_soft_trunk.rst``: soft clock-trunk blockage.
+* ``06_current_rtl.rst``: the same flow on the RTL with its constraints, the
+  current layout.
