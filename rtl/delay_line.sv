@@ -16,9 +16,10 @@ module delay_line #(
 
   localparam int PAIRS     = 4 * DELAY_DEPTH;
   localparam int PAIR_BITS = $clog2(PAIRS);
+  localparam int ENTRIES   = 2 ** PAIR_BITS;
 
   logic [1:0]           history [PAIRS-2];
-  logic [1:0]           window  [PAIRS];
+  logic [1:0]           window  [ENTRIES];
   logic [PAIR_BITS-1:0] tap_pair;
   logic                 tap_half;
   logic [1:0]           tap_sample;
@@ -45,6 +46,12 @@ module delay_line #(
     window[1] = samples;
     for (int pair = 2; pair < PAIRS; pair++) begin
       window[pair] = history[pair-2];
+    end
+
+    // Taps past the line are clamped in the register file; the index range
+    // above the line repeats its oldest entry so that no select reads x.
+    for (int pair = PAIRS; pair < ENTRIES; pair++) begin
+      window[pair] = history[PAIRS-3];
     end
   end
 

@@ -188,11 +188,28 @@ module reg_file #(
   logic       engines_idle;
   logic       clear_busy;
   logic [3:0] update_count;
+  logic [11:0] updates_arrived;
+  logic [1:0]  hits_arrived;
+  logic [12:0] mbist_fail_arrived;
+
+  // The engines' flags cross the array, so they are registered here before
+  // they are added up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      updates_arrived    <= '0;
+      hits_arrived       <= '0;
+      mbist_fail_arrived <= '0;
+    end else begin
+      updates_arrived    <= update_events;
+      hits_arrived       <= hits_accepted;
+      mbist_fail_arrived <= mbist_fail;
+    end
+  end
 
   always_comb begin
     update_count = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      update_count = update_count + 4'(update_events[e]);
+      update_count = update_count + 4'(updates_arrived[e]);
     end
   end
 
@@ -210,7 +227,7 @@ module reg_file #(
       trunc_staged   <= trunc_event;
       drop_staged    <= drop_event;
       updates_staged <= update_count;
-      hits_staged    <= hits_accepted;
+      hits_staged    <= hits_arrived;
       engines_idle   <= &engine_idle;
       clear_busy     <= |engine_clearing;
     end
@@ -369,7 +386,7 @@ module reg_file #(
       mbist_result    <= '0;
     end else if (mbist_done) begin
       mbist_done_flag <= 1'b1;
-      mbist_result    <= mbist_fail;
+      mbist_result    <= mbist_fail_arrived;
     end
   end
 
@@ -438,6 +455,7 @@ module reg_file #(
 
   logic        run_staged;
   logic        run_rise;
+  logic        run_arrived;
   logic        perf_started;
   logic        perf_window;
   logic [31:0] live_cycles;
@@ -448,15 +466,17 @@ module reg_file #(
   logic [31:0] perf_updates;
   logic [31:0] perf_hits;
 
-  // The events are staged one cycle, so RUN is staged with them.
-  assign run_rise    = run & ~run_staged;
+  // The events are staged two cycles, so RUN is staged with them.
+  assign run_rise    = run & ~run_arrived;
   assign perf_window = run_staged & (perf_started | (updates_staged != '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_staged <= 1'b0;
+      run_arrived <= 1'b0;
+      run_staged  <= 1'b0;
     end else begin
-      run_staged <= run;
+      run_arrived <= run;
+      run_staged  <= run_arrived;
     end
   end
 
