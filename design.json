@@ -10,6 +10,7 @@
     "rtl/sram_2p_256x32.sv",
     "rtl/derandomizer.sv",
     "rtl/synchronizer_falling.sv",
+    "rtl/reset_sync_falling.sv",
     "rtl/hit_sampler.sv",
     "rtl/front_end.sv",
     "rtl/hist_engine.sv",
@@ -28,17 +29,49 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.102, "target_ns": 7.102},
-    {"port": "spi_sclk", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 7.102,
+      "target_ns": 7.102
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "rishikesh_sync_tb", "files": ["tb/rishikesh_sync_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rishikesh_sync_tb",
+    "files": [
+      "tb/rishikesh_sync_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rishikesh_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,6 +20,7 @@ module delay_line #(
 
   logic [1:0]           history [PAIRS-2];
   logic [1:0]           window  [ENTRIES];
+  logic [6:0]           tap_local;
   logic [PAIR_BITS-1:0] tap_pair;
   logic                 tap_half;
   logic [1:0]           tap_sample;
@@ -33,9 +34,20 @@ module delay_line #(
   logic                 rise_even;
   logic                 rise_odd;
 
+  // Local copy of the tap
+  // The register file sits at the far side of the core, so the tap is
+  // registered here before it selects, and the wire gets a cycle of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_local <= '0;
+    end else begin
+      tap_local <= tap;
+    end
+  end
+
   // Tap split into pairs and a half pair
-  assign tap_pair = PAIR_BITS'(tap[6:1]);
-  assign tap_half = tap[0];
+  assign tap_pair = PAIR_BITS'(tap_local[6:1]);
+  assign tap_half = tap_local[0];
 
   // Tap window
   // Entry n is n-1 cycles old and the mux output is registered, so tap pair n

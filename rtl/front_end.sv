@@ -7,6 +7,7 @@ module front_end #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_n_pad,
   input  logic            test_mode,
   input  logic [47:0]     hit_in,
   input  logic [48*7-1:0] channel_tap,
@@ -26,6 +27,7 @@ module front_end #(
   output logic [2:0]      engine_offset
 );
 
+  logic            rst_falling_n;
   logic [47:0]     channel_hit;
   logic [48*3-1:0] channel_fine;
   logic [47:0]     enabled_hit;
@@ -41,15 +43,26 @@ module front_end #(
   logic [3:0]      group_hit;
   logic [11:0]     group_fine;
 
+  // Reset of the falling-edge sampler flops
+  // A synchronizer of its own, from the pad, so that no recovery path runs
+  // from the rising-edge reset tree to a falling edge in half a cycle.
+  reset_sync_falling u_rst_falling (
+    .clk       (clk),
+    .rst_n_in  (rst_n_pad),
+    .test_mode (test_mode),
+    .rst_n_out (rst_falling_n)
+  );
+
   // Channels
   for (genvar c = 0; c < 48; c++) begin : g_chan
     logic [1:0] samples;
 
     hit_sampler u_sampler (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .hit     (hit_in[c]),
-      .samples (samples)
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .rst_falling_n (rst_falling_n),
+      .hit           (hit_in[c]),
+      .samples       (samples)
     );
 
     delay_line #(

@@ -5,6 +5,7 @@
 module hit_sampler (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       rst_falling_n,
   input  logic       hit,
   output logic [1:0] samples
 );
@@ -19,7 +20,7 @@ module hit_sampler (
     .STAGES (2)
   ) u_even_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_falling_n),
     .d     (hit),
     .q     (even_sync)
   );

@@ -295,6 +295,7 @@ module rishikesh_sync #(
   ) u_fe (
     .clk              (clk_core),
     .rst_n            (rst_n_sync),
+    .rst_n_pad        (rst_n_core),
     .test_mode        (test_mode_core),
     .hit_in           (hit_core),
     .channel_tap      (channel_tap),
