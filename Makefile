@@ -1,0 +1,81 @@
+# ============================================================================
+# Makefile : build, checks and sign-off of the chip
+# ============================================================================
+
+include tools/tools.mk
+include tools/equiv.mk
+
+CONFIG     := signoff/rishikesh_sync.toml
+SIGNOFF    ?= signoff
+PYTHON     ?= python3
+JOBS       ?= 8
+VENV       := build/venv
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+.PHONY: test model-test bench layout layout-check early check-floorplan \
+        placed-timing picture signoff clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test: model-test bench layout layout-check equiv-place early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+$(VENV)/bin/pytest:
+	$(PYTHON) -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet pytest
+
+model-test: $(VENV)/bin/pytest
+	PYTHONDONTWRITEBYTECODE=1 $(VENV)/bin/python -m pytest -q -p no:cacheprovider tests/model
+
+# ----------------------------------------------------------------------------
+# Testbench, coverage and mutants on the RTL
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(JOBS)
+
+# ----------------------------------------------------------------------------
+# Layout through placement
+# ----------------------------------------------------------------------------
+
+layout: layout-placed
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supply pins on the placed layout
+layout-check:
+	mkdir -p build/checks
+	PLACED_DEF=$(PLACED_DEF) SDC_FILE=constraints/func.sdc \
+	  openroad -no_splash -exit scripts/check_placed.tcl > build/checks/placed.log 2>&1; \
+	  status=$$?; grep -E "CHECK|check_setup|not found|matches nothing" build/checks/placed.log; \
+	  $(PYTHON) scripts/scan_sdc_log.py build/checks/placed.log && test $$status -eq 0
+
+placed-timing:
+	mkdir -p build/checks
+	PLACED_DEF=$(PLACED_DEF) openroad -no_splash -exit scripts/placed_timing.tcl \
+	  > build/checks/placed_timing.log 2>&1 || (tail -20 build/checks/placed_timing.log; false)
+	grep -E "^(MODE|WNS|TNS|HOLD|PORT)" build/checks/placed_timing.log
+
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(JOBS)
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+
+picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(FLOW_DIR)/layout.png \
+	  openroad -no_splash -gui scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Full sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/synth build/flow build/signoff build/checks build/equiv
