@@ -83,7 +83,9 @@ set_output_delay -clock dout_clk -min  1.5 $readout
 
 # Words and the rising edge of dout_clk leave on the same clk edge. Move the
 # setup check back onto that edge and the hold check with it, so that both
-# hold the pads within 1.5 ns of the forwarded clock.
+# hold the pads within 1.5 ns of the forwarded clock. The assertion
+# launch_edge_only in the readout port checks in every testbench run that the
+# data registers change only at that edge.
 set_multicycle_path  0 -setup -start -to $readout
 set_multicycle_path -1 -hold  -start -to $readout
 
