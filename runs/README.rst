@@ -30,7 +30,7 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 04   detailed placement          -17.281      -320.8       n/a         n/a       n/a    2,067,654
 05   detailed placement          -4.029       -67.4        -0.275      n/a       n/a    2,069,120
 06   detailed placement          -5.633       -76.0        -0.274      n/a       n/a    2,062,998
-11   detailed placement          -0.216 (clk) -78.19       -0.68       n/a       n/a    2,056,336
+11   detailed placement          -0.216       -78.19       -0.68       n/a       n/a    2,056,336
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 Run 11's WNS is the main clock group; with the forwarded clock's ideal-clock
