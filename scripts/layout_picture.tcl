@@ -17,14 +17,14 @@ read_def $::env(LAYOUT_DEF)
 
 gui::set_display_controls "*" visible false
 
-# Cells, macros, pads, regions and the upper grid; signal routes and the
-# Metal1 rails would hide the floorplan at this scale.
+# Macros, pads, regions and the placement density; the grid, signal routes
+# and the Metal1 rails would hide the floorplan at this scale.
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/Metal1" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
@@ -33,6 +33,7 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::fit
-save_image -area $area -width 560 $::env(LAYOUT_PNG)
+save_image -area $area -width 400 $::env(LAYOUT_PNG)
 exit
