@@ -7,16 +7,13 @@ module pad_input (
   output logic core
 );
 
-  // Supply pins join the ring by abutment. The cell stays even where no
-  // logic reads it yet (scan_en before scan insertion).
+  // Supply pins are left out: they join the ring by abutment, and the
+  // Liberty models that the sign-off simulations build have none. The cell
+  // stays even where no logic reads it yet (scan_en before scan insertion).
   (* keep *)
   sg13g2_IOPadIn u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
-    .pad   (pad),
-    .p2c   (core)
+    .pad (pad),
+    .p2c (core)
   );
 
 endmodule

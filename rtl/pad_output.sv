@@ -7,14 +7,11 @@ module pad_output (
   output logic pad
 );
 
-  // Supply pins join the ring by abutment.
+  // Supply pins are left out: they join the ring by abutment, and the
+  // Liberty models that the sign-off simulations build have none.
   sg13g2_IOPadOut16mA u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
-    .pad   (pad),
-    .c2p   (core)
+    .pad (pad),
+    .c2p (core)
   );
 
 endmodule
