@@ -48,13 +48,23 @@
   "bench": {
     "top": "rishikesh_sync_tb",
     "files": [
+      "tb/rishikesh_sync_tb_pkg.sv",
       "tb/rishikesh_sync_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=traffic",
+      "+test=workload",
+      "+test=reset_chip",
+      "+test=reset_spi",
+      "+test=crossing",
+      "+test=histogram",
+      "+test=derandomizer",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",
