@@ -2,7 +2,7 @@
 .. 07_placed_timing.rst : placed slow-corner timing by mode
 .. ===========================================================================
 
-Runs 07 to 11: placed timing by mode and the RTL fixes it called for
+Runs 07 to 12: placed timing by mode and the RTL fixes it called for
 ====================================================================
 
 Each run took the RTL from synthesis through detailed placement with the
@@ -30,16 +30,20 @@ Run  Change                                     clk (ns)  recovery (ns)  2 ns bo
 09   local tap copy in each delay line          +0.25     -0.64          +0.14       -1.00
 10   recovery left out of setup repair          +0.17     -5.25          n/a         n/a
 11   falling-edge reset synchronized from the   -0.22     +1.01          +0.11       -1.46
-     pad (aa331e7), the current layout
+     pad (aa331e7)
+12   that synchronizer releases half a cycle    +0.69     +1.40          +0.11       -0.95
+     ahead of the clk domain (4ae497c), the
+     current layout
 ===  =========================================  ========  =============  ==========  ===========
 
-In run 11 the ``spi_sclk`` group has +3.68 ns (``spi_miso``), the worst
-hold before any hold repair is -0.68 ns at the SRAMs' ``B_DIN`` pins, and
-the ``shift`` mode meets with +7.73 ns on the test clock and +6.43 ns of
-recovery. The worst main-clock path is the MBIST collar's compare into its
-fail bit (``g_hist[9].u_hist.u_collar.fail``, -0.22 ns), which is within
-the target of -0.36 ns (5% of the period). The run has 28,855 cells, a
-cell area of 2,056,336 um2 with the macros and 53.7% core utilization.
+In run 12 the main clock meets with +0.69 ns (worst endpoint
+``g_hist[7].u_hist.write_data_q[0]``), the ``spi_sclk`` group has +3.90 ns
+(``spi_miso``), the worst hold before any hold repair is -0.68 ns at the
+SRAMs' ``B_DIN`` pins, and the ``shift`` mode meets with +6.31 ns on the
+test clock and +6.83 ns of recovery. The run has 28,797 cells and 54.0%
+core utilization. Run 11's worst main-clock path, the MBIST collar's
+compare into its fail bit (-0.22 ns), meets in run 12; the difference is
+the placer's, since that logic did not change.
 
 2. Causes and fixes
 -------------------
@@ -72,13 +76,17 @@ recovery checks out of setup repair (run 10) stopped that, but left the
 main reset tree unrepaired, and it reached the falling-edge synchronizer
 8.2 ns late against a half cycle; that change was dropped. In run 11 the
 falling-edge synchronizer takes the reset from the pad, so no recovery
-path runs from the rising-edge tree to a falling edge.
+path runs from the rising-edge tree to a falling edge. With two
+falling-edge stages it let the samplers go half a cycle after the rest of
+the clk domain, and the testbench's reset runs found slot 0 of the first
+crossing after reset missing; in run 12 its first stage is on the rising
+edge, so it lets go half a cycle ahead.
 
 3. Not checked
 --------------
 
 Hold is repaired only after the clock tree, so the SRAM input hold misses
-above stand. The forwarded clock's window (-1.46 ns against +-1.5 ns) is an
+above stand. The forwarded clock's window (-0.95 ns against +-1.5 ns) is an
 estimate with ideal clocks; the output registers and the ``dout_clk``
 toggle register must be put on one branch at the east pads when the tree is
 built. The fast corner was not timed here.

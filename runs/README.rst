@@ -31,12 +31,13 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 05   detailed placement          -4.029       -67.4        -0.275      n/a       n/a    2,069,120
 06   detailed placement          -5.633       -76.0        -0.274      n/a       n/a    2,062,998
 11   detailed placement          -0.216       -78.19       -0.68       n/a       n/a    2,056,336
+12   detailed placement          +0.690       -84.61       -0.68       n/a       n/a    2,056,456
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
-Run 11's WNS is the main clock group; with the forwarded clock's ideal-clock
-artifact its all-group figure is -5.07 ns, which the TNS includes. Its hold
-figure is the slow corner's, before hold repair. Runs 07 to 10 are in the
-record of run 11.
+The WNS of runs 11 and 12 is the main clock group's; with the forwarded
+clock's ideal-clock artifact their all-group figures are -5.07 and -6.08 ns,
+which the TNS includes. Their hold figure is the slow corner's, before hold
+repair. Runs 07 to 12 are in one record.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -50,7 +51,7 @@ against the core of 3.928 mm2.
 * ``04_placement_repair.rst``: setup repair before legalisation.
 * ``05_soft_trunk.rst``: soft clock-trunk blockage.
 * ``06_current_rtl.rst``: the same flow on the RTL with its constraints.
-* ``07_placed_timing.rst``: runs 07 to 11, placed timing by mode and the
-  RTL fixes it called for; run 11 is the current layout.
+* ``07_placed_timing.rst``: runs 07 to 12, placed timing by mode and the
+  RTL fixes it called for; run 12 is the current layout.
 * ``delay_depth.rst``: the cell count at each delay depth at first
   synthesis.
