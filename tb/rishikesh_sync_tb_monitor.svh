@@ -9,7 +9,7 @@
   int unsigned  frames_whole;
   int unsigned  frames_truncated;
   int unsigned  frames_skipped;
-  int unsigned  frame_latency_max;
+  int unsigned  frame_latency_max = 0;
 
   // Only frames of crossings that end inside the skip window may go missing
   int unsigned  skip_window_start;

@@ -167,12 +167,21 @@
   // ==========================================================================
   task automatic test_reset_chip();
     logic [383:0] first_plan;
+    logic [383:0] last_plan;
+    int unsigned  base;
     int           tapped;
     int           disabled;
     real          release_offsets [4];
 
     release_offsets = '{0.9, 3.2, 3.9, 6.6};
+
+    // Every channel hits in slot 0 or 1 of the first crossing after power-up
+    first_plan = '0;
+    first_plan[48 * 0 +: 48] = 48'h5555_5555_5555;
+    first_plan[48 * 1 +: 48] = 48'hAAAA_AAAA_AAAA;
+    script[crossing_index + 1] = first_plan;
     start_chip();
+    wait_frames(300, "first crossing after power-up");
 
     // A random state: configuration, counts, a loaded FIFO
     clear_histograms();
@@ -196,15 +205,16 @@
     counting = 1'b0;
     if (port_words_left == 0) note("port idle when rst_n falls");
 
-    // rst_n at its minimum length, with hits in the first crossing after it
-    first_plan = '0;
-    first_plan[48 * 0 + 5]  = 1'b1;
-    first_plan[48 * 3 + 40] = 1'b1;
-    first_plan[48 * 7 + 47] = 1'b1;
-    @(cycle_done);
+    // rst_n at its minimum length while every channel is high, then hits on
+    // every channel in the first crossing after it
+    last_plan = '0;
+    last_plan[48 * 5 +: 48] = '1;
+    base = crossing_index + 1;
+    script[base]     = last_plan;
+    script[base + 1] = first_plan;
+    script[base + 2] = random_plan(80, '1, 1'b1);
+    while (!(crossing_index == base && phase == 3)) @(cycle_done);
     #(2.1);
-    script[crossing_index + 1] = first_plan;
-    script[crossing_index + 2] = random_plan(80, '1, 1'b1);
     pulse_reset(RESET_CYCLES * period_ns);
 
     // The earliest SPI access after rst_n
@@ -248,7 +258,7 @@
     wait_crossings(20);
     traffic = TRAFFIC_NONE;
     reset_chip(5.9);
-    // Both fast commands rise in the first cycle out of reset
+
     while (!active) @(cycle_done);
     #(1.0);
     fast_command(1'b1, 1'b1, 0.0);
@@ -258,8 +268,8 @@
     wait_crossings(40);
     traffic = TRAFFIC_NONE;
     check_crossing_register("CROSSING after reset and fast commands");
-    wait_frames(1200, "traffic after the second rst_n");
-    check_frame_counters("after the second rst_n");
+    wait_frames(1200, "traffic after the last rst_n");
+    check_frame_counters("after the last rst_n");
   endtask
 
   // ==========================================================================
@@ -498,10 +508,9 @@
   task automatic test_histogram();
     logic [383:0] crossing_hits;
     logic [31:0]  value;
-    int           saturated;
-    int           sat_offset;
-    int           sat_fine;
-    int           sat_index;
+    logic [47:0]  preset_mask;
+    int           preset_channel [ENGINES];
+    int           preset_index [ENGINES];
     int unsigned  base;
 
     start_chip();
@@ -514,23 +523,29 @@
                "HIST_ADDR with engine 13");
     spi_write(REG_STATUS, 32'h1 << STATUS_HIST_REFUSED);
 
-    // Preset one bin just below saturation
-    saturated  = 9;
-    sat_offset = random_range(0, 7);
-    sat_fine   = random_range(0, 7);
-    sat_index  = sat_offset * 8 + sat_fine;
-    spi_write(REG_HIST_ADDR, {20'b0, 4'(saturated / 4), 2'(saturated % 4), 6'(sat_index)});
-    spi_write(REG_HIST_DATA, 32'hFFFF_FFFE);
-    bin_count[saturated][sat_index] = 32'hFFFF_FFFE;
-    spi_expect(REG_HIST_DATA, 32'hFFFF_FFFE, '1, "HIST_DATA after the preset");
+    // One bin of every engine preset so that the increment carries through
+    // all 31 low bits, and the bin of channel 9 just below saturation
+    preset_mask = '0;
+    for (int engine = 0; engine < channel_total / 4; engine++) begin
+      preset_channel[engine] = (engine == 0) ? 0 : (engine == 2) ? 9 : 4 * engine + random_range(0, 3);
+      preset_index[engine]   = random_range(0, 63);
+      value                  = (engine == 2) ? 32'hFFFF_FFFE : 32'h7FFF_FFFF;
+      preset_mask[preset_channel[engine]] = 1'b1;
+      spi_write(REG_HIST_ADDR, {20'b0, 4'(engine), 2'(preset_channel[engine] % 4), 6'(preset_index[engine])});
+      spi_write(REG_HIST_DATA, value);
+      bin_count[preset_channel[engine]][preset_index[engine]] = value;
+    end
+    spi_expect(REG_HIST_DATA, 32'h7FFF_FFFF, '1, "HIST_DATA after a preset");
     spi_expect(REG_STATUS, 32'h0, STATUS_STICKY | (32'h1 << STATUS_HIST_READY), "HIST_READY cleared by the preset");
 
-    // Four hits on the preset bin, channel 0 hits, background on engines 4 to 11
+    // Four hits on every preset bin, more on channel 0, background on engines 4 to 11
     set_run(1'b1);
     base = crossing_index + 2;
     for (int i = 0; i < 32; i++) begin
       crossing_hits = random_plan(20, 48'hFFFF_FFFF_0000, 1'b0);
-      if ((crossing_offset + 2 + i) % 8 == sat_offset) crossing_hits[48 * sat_fine + saturated] = 1'b1;
+      for (int engine = 0; engine < channel_total / 4; engine++)
+        if ((crossing_offset + 2 + i) % 8 == preset_index[engine] / 8)
+          crossing_hits[48 * (preset_index[engine] % 8) + preset_channel[engine]] = 1'b1;
       if (i % 3 == 0) crossing_hits[48 * random_range(0, 7)] = 1'b1;
       script[base + i] = crossing_hits;
     end
@@ -547,31 +562,36 @@
     wait_crossings(4);
 
     // Requests while RUN is 1 are refused and change nothing
-    traffic_channels  = 48'hFFFF_FFFF_0000 | 48'hE;
+    traffic_channels  = (48'hFFFF_FFFF_0000 | 48'hE) & ~preset_mask;
     traffic_per_mille = 20;
     traffic           = TRAFFIC_RANDOM;
     spi_write(REG_HIST_ADDR, {20'b0, 4'd0, 8'd0});
     spi_write(REG_HIST_DATA, 32'h0000_1234);
     spi_write(REG_HIST_CLEAR, 32'h1);
     spi_write(REG_MBIST_CONTROL, 32'h1);
+    spi_write(REG_STATUS, 32'h0);
     spi_expect(REG_STATUS, (32'h1 << STATUS_HIST_REFUSED) | (32'h1 << STATUS_MBIST_REFUSED),
                STATUS_STICKY | (32'h1 << STATUS_HIST_READY) | (32'h1 << STATUS_MBIST_BUSY) | (32'h1 << STATUS_CLEAR_BUSY),
                "refusals while RUN is 1");
     spi_expect(REG_MBIST_RESULT, 32'h0, '1, "MBIST_RESULT after the refused start");
-    spi_expect(REG_HIST_DATA, 32'hFFFF_FFFE, '1, "HIST_DATA after refused requests");
+    spi_expect(REG_HIST_DATA, 32'h7FFF_FFFF, '1, "HIST_DATA after refused requests");
     spi_expect(REG_HIST_ADDR, 32'h0, '1, "HIST_ADDR stored by a refused write");
+    spi_write(REG_STATUS, 32'h1 << STATUS_HIST_REFUSED);
+    spi_expect(REG_STATUS, 32'h1 << STATUS_MBIST_REFUSED, STATUS_STICKY, "sticky flags after clearing one");
     spi_write(REG_STATUS, STATUS_STICKY);
     spi_expect(REG_STATUS, 32'h0, STATUS_STICKY, "sticky flags after the write of ones");
 
     // RUN falls while engine 0 still counts channels 1 to 3
     set_run(1'b0);
-    check_busiest_bin(48'h1, "channel 0 read right after RUN fell");
+    check_bin(preset_channel[0], preset_index[0], "preset bin of engine 0 read right after RUN fell");
     spi_expect(REG_STATUS, (32'h1 << STATUS_HIST_READY) | (32'h1 << STATUS_DRAINED),
                STATUS_STICKY | (32'h1 << STATUS_HIST_READY) | (32'h1 << STATUS_DRAINED) | (32'h1 << STATUS_CLEAR_BUSY),
                "HIST_READY and DRAINED after a readback");
     traffic          = TRAFFIC_NONE;
     traffic_channels = '1;
-    check_bin(saturated, sat_index, "saturated bin");
+    for (int engine = 1; engine < channel_total / 4; engine++)
+      check_bin(preset_channel[engine], preset_index[engine], $sformatf("preset bin of engine %0d", engine));
+    check_busiest_bin(48'h1, "busiest bin of channel 0");
     check_bin(13, 4, "bin hit in consecutive crossings");
     spi_expect(REG_HIST_ADDR, 32'h0000_0344, 32'h0000_0FFF, "HIST_ADDR read back");
 
@@ -586,10 +606,10 @@
     spi_write(REG_HIST_CLEAR, 32'hFFFF_FFFE);
     spi_write(REG_MBIST_CONTROL, 32'hFFFF_FFFE);
     spi_expect(REG_STATUS, (32'h1 << STATUS_DRAINED) | (32'h1 << STATUS_HIST_READY), '1, "STATUS after writes with bit 0 clear");
-    check_bin(saturated, sat_index, "saturated bin after a HIST_CLEAR write with bit 0 clear");
+    check_bin(9, preset_index[2], "saturated bin after a HIST_CLEAR write with bit 0 clear");
 
     clear_histograms();
-    check_bin(saturated, sat_index, "saturated bin after HIST_CLEAR");
+    check_bin(9, preset_index[2], "saturated bin after HIST_CLEAR");
     wait_frames(1200, "histogram traffic");
     check_frame_counters("histogram");
   endtask
@@ -756,4 +776,20 @@
     check_busiest_bin(48'h0000_00FF_FFFF, "counted bin after MBIST, west channels");
     check_busiest_bin(48'hFFFF_FF00_0000, "counted bin after MBIST, north channels");
     wait_frames(1200, "traffic after MBIST");
+
+    // rst_n stops a BIST and clears its results; the bins are undefined after it
+    spi_write(REG_MBIST_CONTROL, 32'h1);
+    wait_cycles(random_range(200, 4000));
+    reset_chip(2.6);
+    spi_jitter = 1'b0;
+    wait_after_reset();
+    spi_expect(REG_MBIST_RESULT, 32'h0, '1, "MBIST_RESULT after rst_n stopped a BIST");
+    spi_jitter = 1'b1;
+    spi_expect(REG_STATUS, 32'h1 << STATUS_DRAINED, '1, "STATUS after rst_n stopped a BIST");
+    traffic_per_mille = 20;
+    traffic           = TRAFFIC_RANDOM;
+    wait_crossings(40);
+    traffic = TRAFFIC_NONE;
+    wait_frames(1200, "traffic after rst_n stopped a BIST");
+    check_frame_counters("after rst_n stopped a BIST");
   endtask
