@@ -11,7 +11,9 @@ design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 are those of the Rishikesh-SYNC plan review.
 Findings P1 to P5 come from a second review of the same architecture. Each of
 them holds for the architecture and is fixed in the design as specified in
-the Rishikesh-SYNC specification.
+the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
+from reading the RTL against the specification, from the testbench and from
+the placed layout; each was fixed in the RTL.
 
 
 1. Findings
@@ -39,7 +41,7 @@ covers it.
      - ``spi_cs_n`` resets only the bit counter and shift register. The
        request toggles and the held command, address and data are reset by
        ``rst_n`` alone.
-     - ``spi_resets``, ``host_access``
+     - ``reset_spi``, ``histogram``
    * - R2
      - A reset synchronizer on ``spi_sclk`` released the SPI side only after
        two edges of the first transfer, so the command byte was shifted by
@@ -48,7 +50,7 @@ covers it.
      - No ``spi_sclk`` synchronizer. ``rst_n`` resets the SPI side directly,
        and the first ``spi_sclk`` edge comes at least 100 ns after its
        release.
-     - ``spi_resets``
+     - ``reset_spi``
    * - R3
      - Readback and clear shared the engine ports with the read-modify-write.
        A clear at t + 1 was overwritten by the write-back at t + 3, a
@@ -58,7 +60,7 @@ covers it.
      - Readback, preset and clear are served only with ``RUN`` = 0, the
        engines drained and no MBIST or clear busy. Otherwise they are
        refused with a status flag. Access is indirect with a ready bit.
-     - ``host_access``
+     - ``histogram``
    * - R4
      - Scan shift passed a 0 through the output flop of the reset
        synchronizer, which cleared about 9,000 flops in mid-shift.
@@ -91,7 +93,7 @@ covers it.
        bin update. A hit needs a low sample in the slot before its leading
        edge.
      - ``workload``, and the encoder case of slot 7 then slot 0 in
-       ``review_cases``.
+       ``crossing``.
    * - R7
      - The pad ring was sized without the 70 um bond pads and the 70 um
        seal-ring offset outside the pad cells. It needs
@@ -164,7 +166,7 @@ covers it.
      - The first ``fc_bcr`` after reset also loads the phase counter, so
        that command edges are detected in mid-crossing (specification,
        section 7.2).
-     - ``fast_commands``
+     - ``crossing``
    * - P2
      - Hits beyond the twelfth were discarded even with the readout idle. A
        crossing of 20 hits followed by 10 empty crossings lost 8 hits,
@@ -174,8 +176,8 @@ covers it.
        takes the cycles it needs. A crossing that finds the queue full is
        dropped whole and counted, without a count-0 header (specification,
        section 5.2).
-     - ``traffic``, and the case of 20 hits then 10 empty crossings in
-       ``review_cases``.
+     - ``derandomizer`` (an isolated crossing of 20 hits leaves whole with
+       the FIFO otherwise empty), ``traffic``.
    * - P3
      - ``rst_n`` during an SPI transfer reset the held command and address
        to 0 while the bit counter kept counting, so the rest of the transfer
@@ -183,7 +185,7 @@ covers it.
      - blocks a requirement
      - ``rst_n`` sets a void flag that blocks SPI requests until the next
        transfer starts (specification, section 8.2).
-     - ``spi_resets``
+     - ``reset_spi``
    * - P4
      - MBIST started with frames in the FIFO sent test patterns as data.
      - blocks a requirement
@@ -196,6 +198,50 @@ covers it.
      - blocks a requirement
      - A write that sets ``RUN`` between MBIST start and done is refused and
        flagged in ``STATUS.RUN_REFUSED`` (specification, section 9.3).
+     - ``mbist``
+   * - L1
+     - The first ``fc_bcr`` detected in a phase-3 cycle skipped a crossing
+       boundary, but the front end still registered a record on phase 3, so
+       two records came 3 cycles apart and an engine read a bin in the cycle
+       of its own write-back.
+     - blocks a requirement
+     - Records follow the timer's crossing-end strobe, and a counter walks
+       each record's channels 1 to 3 once (specification, section 7.2).
+     - ``crossing``, and the engines' assertion that no read meets a
+       write-back in flight, in every run
+   * - L2
+     - ``spi_miso`` stayed at 1 through ``rst_n`` when ``spi_sclk`` stopped
+       inside a read.
+     - risks a requirement
+     - The pin is gated by the void flag, which ``rst_n`` sets at once.
+     - ``reset_spi``
+   * - L3
+     - ``DRAINED`` ignored hits still in the front end for up to three cycles
+       after ``RUN`` fell, so the interlock of R3 rested on SPI spacing alone.
+     - risks a requirement
+     - The engines count as drained 15 quiet cycles after ``RUN`` falls.
+     - ``histogram``
+   * - L4
+     - The falling-edge sampler flops saw the rising-edge reset release with
+       half a cycle across the strips (recovery missed by 1.16 ns); a
+       synchronizer with two falling-edge stages then released them half a
+       cycle after the rest of the domain and lost slot 0 of the first
+       crossing.
+     - risks sign-off
+     - A synchronizer from the pad whose first stage is on the rising edge
+       and second on the falling edge releases them half a cycle ahead.
+     - ``reset_chip``, layout runs 07 to 12
+   * - L5
+     - The tap decode ran from the register file across the core into each
+       tap multiplexer, 3.66 ns over the period after placement.
+     - risks sign-off
+     - Each delay line registers its tap before the decode.
+     - layout run 12
+   * - L6
+     - ``STATUS`` read neither MBIST busy nor done for one cycle at the end of
+       a test, which a polling host can take for an idle start.
+     - cosmetic
+     - The done cycle still reads busy.
      - ``mbist``
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
