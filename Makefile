@@ -37,7 +37,7 @@ model-test: $(VENV)/bin/pytest
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(JOBS)
 
 # ----------------------------------------------------------------------------
 # Layout through placement

@@ -120,3 +120,11 @@ scheme = "qualified"
 from   = ["u_regs.rd_data"]
 modes  = ["func", "mbist"]
 reason = "held from the acknowledge until the next read; the SPI side loads it into its shift register only once the synchronized acknowledge matches its request"
+
+# ----------------------------------------------------------------------------
+# Power: the power-virus run of the testbench, over its 20,000 counted cycles
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
