@@ -72,6 +72,31 @@ if {$unconstrained > 0} {
   fail "check_setup reported $unconstrained unconstrained endpoints or clocking faults"
 }
 
+# check_setup looks at endpoints only, so an input port with neither an
+# input delay nor an exception goes unnoticed there. Every input that is no
+# clock and is not held by case analysis must start a timed path.
+set held {}
+set sdc [open $::env(SDC_FILE)]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
+    lappend held {*}$names
+  }
+}
+close $sdc
+
+set open_inputs 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $clock_ports $name] >= 0 || [lsearch -exact $held $name] >= 0} continue
+  if {![llength [find_timing_paths -from $port -group_path_count 1]]} {
+    puts "input $name starts no timed path"
+    incr open_inputs
+  }
+}
+if {$open_inputs > 0} {
+  fail "$open_inputs input ports start no timed path"
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
