@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/netlist_sim.mk
 
 CONFIG     := signoff/rishikesh_sync.toml
 SIGNOFF    ?= signoff
@@ -19,7 +20,8 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-test: model-test bench layout layout-check equiv-place early check-floorplan
+test: model-test bench layout layout-check equiv-place netlist-xcheck netlist-mbist \
+      early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Reference model
