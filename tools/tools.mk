@@ -67,3 +67,16 @@ layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-floorplan
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-place
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation of the placed netlist
+# ----------------------------------------------------------------------------
+
+SCAN_DIR := $(PROJECT_ROOT)/build/scan/sim
+
+.PHONY: scan-shift
+scan-shift:
+	python3 $(PROJECT_ROOT)/scripts/scan_shift_test.py \
+	  --results $(FLOW_RESULTS) --work $(SCAN_DIR) \
+	  --writer "$(LAYOUT_TOOL) -exit -no_init -threads 4" \
+	  --simulator "$(SIM_TOOL) sim -nospecify --threads 4 --top scan_shift_tb -f"
