@@ -89,6 +89,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS  = -random_seed 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(LAYOUT_DIR)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/placed_def.tcl
 export SKIP_REPORT_METRICS    = 1

@@ -122,6 +122,32 @@ modes  = ["func", "mbist"]
 reason = "held from the acknowledge until the next read; the SPI side loads it into its shift register only once the synchronized acknowledge matches its request"
 
 # ----------------------------------------------------------------------------
+# The flow's views: pads and bond pads come with the chip's DEF
+# ----------------------------------------------------------------------------
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------------
+
+# Held in functional mode, where the stitched chains and the rewired scan
+# output multiplexers must act as the RTL. Shift itself is tested by the
+# project's scan shift simulation of the placed netlist.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches 8 chains by location from hit_in[3:0] and hit_in[27:24] to the test multiplexers of dout[7:0]; with scan_en and test_mode at 0 every flop loads D and the port shows the data"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches ahead of each chain's falling-edge segment, transparent while clk is low, so that every flop holds one bit per shift cycle; they feed only scan inputs"
+
+# ----------------------------------------------------------------------------
 # Power: the power-virus run of the testbench, over its 20,000 counted cycles
 # ----------------------------------------------------------------------------
 [power]
