@@ -2,7 +2,7 @@
 .. 07_placed_timing.rst : placed slow-corner timing by mode
 .. ===========================================================================
 
-Runs 07 to 12: placed timing by mode and the RTL fixes it called for
+Runs 07 to 13: placed timing by mode and the RTL fixes it called for
 ====================================================================
 
 Each run took the RTL from synthesis through detailed placement with the
@@ -32,9 +32,16 @@ Run  Change                                     clk (ns)  recovery (ns)  2 ns bo
 11   falling-edge reset synchronized from the   -0.22     +1.01          +0.11       -1.46
      pad (aa331e7)
 12   that synchronizer releases half a cycle    +0.69     +1.40          +0.11       -0.95
-     ahead of the clk domain (4ae497c), the
-     current layout
+     ahead of the clk domain (4ae497c)
+13   eight scan chains stitched after global    +0.21     +1.37          +0.37       -0.80
+     placement, scan_en tree, the current
+     layout
 ===  =========================================  ========  =============  ==========  ===========
+
+Run 13 adds the stitched chains and the scan_en tree of 1,405 buffers; the
+main clock then meets with +0.21 ns (``u_regs.drop_count[31]``), recovery
+with +1.37 ns, the hit-input bound with +0.37 ns, ``spi_miso`` with
++3.84 ns and the ``shift`` mode with +8.84 ns, at 53.8% core utilization.
 
 In run 12 the main clock meets with +0.69 ns (worst endpoint
 ``g_hist[7].u_hist.write_data_q[0]``), the ``spi_sclk`` group has +3.90 ns

@@ -32,12 +32,13 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 06   detailed placement          -5.633       -76.0        -0.274      n/a       n/a    2,062,998
 11   detailed placement          -0.216       -78.19       -0.68       n/a       n/a    2,056,336
 12   detailed placement          +0.690       -84.61       -0.68       n/a       n/a    2,056,456
+13   detailed placement, scan    +0.210       -75.81       -0.67       n/a       n/a    2,070,664
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
-The WNS of runs 11 and 12 is the main clock group's; with the forwarded
-clock's ideal-clock artifact their all-group figures are -5.07 and -6.08 ns,
-which the TNS includes. Their hold figure is the slow corner's, before hold
-repair. Runs 07 to 12 are in one record.
+The WNS of runs 11 to 13 is the main clock group's; with the forwarded
+clock's ideal-clock artifact their all-group figures are -5.07, -6.08 and
+-4.68 ns, which the TNS includes. Their hold figure is the slow corner's, before hold
+repair. Runs 07 to 13 are in one record.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -51,7 +52,8 @@ against the core of 3.928 mm2.
 * ``04_placement_repair.rst``: setup repair before legalisation.
 * ``05_soft_trunk.rst``: soft clock-trunk blockage.
 * ``06_current_rtl.rst``: the same flow on the RTL with its constraints.
-* ``07_placed_timing.rst``: runs 07 to 12, placed timing by mode and the
-  RTL fixes it called for; run 12 is the current layout.
+* ``07_placed_timing.rst``: runs 07 to 13, placed timing by mode and the
+  RTL fixes it called for; run 13, with the scan chains, is the current
+  layout.
 * ``delay_depth.rst``: the cell count at each delay depth at first
   synthesis.
