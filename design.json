@@ -64,7 +64,10 @@
       "+test=crossing",
       "+test=histogram",
       "+test=derandomizer",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=hist_clear",
+      "+test=reset_clock_stop",
+      "+test=mbist_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,6 +2,8 @@
 // rishikesh_sync_tb.f : testbench and RTL file list
 // ============================================================================
 +incdir+tb
+tb/rishikesh_sync_tb_pkg.sv
+tb/sram_2p_fault_model.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
 rtl/synchronizer.sv
@@ -27,5 +29,4 @@ rtl/reset_sync.sv
 rtl/spi_slave.sv
 rtl/zero_suppress.sv
 rtl/rishikesh_sync.sv
-tb/rishikesh_sync_tb_pkg.sv
 tb/rishikesh_sync_tb.sv

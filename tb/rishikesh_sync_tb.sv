@@ -68,9 +68,15 @@ module rishikesh_sync_tb;
     $display("%12.3f ns  %s", $realtime, message);
   endfunction
 
+  // clk stops low while clock_stopped is set and restarts with a rising edge
+  bit clock_stopped = 1'b0;
+
   initial begin : clock_source
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clock_stopped) clk = ~clk;
+    end
   end
 
   // The longest run needs about 0.4 ms of simulated time
@@ -192,7 +198,7 @@ module rishikesh_sync_tb;
   // Test selection
   // ==========================================================================
   string test_names [] = '{"traffic", "workload", "reset_chip", "reset_spi", "crossing", "histogram",
-                           "derandomizer", "mbist"};
+                           "derandomizer", "mbist", "hist_clear", "reset_clock_stop", "mbist_fault"};
   bit    test_selected = 1'b0;
 
   initial begin : main
@@ -256,6 +262,21 @@ module rishikesh_sync_tb;
   initial begin : run_mbist
     wait (test_selected);
     if (test_name == "mbist") begin test_mbist(); end_test(); end
+  end
+
+  initial begin : run_hist_clear
+    wait (test_selected);
+    if (test_name == "hist_clear") begin test_hist_clear(); end_test(); end
+  end
+
+  initial begin : run_reset_clock_stop
+    wait (test_selected);
+    if (test_name == "reset_clock_stop") begin test_reset_clock_stop(); end_test(); end
+  end
+
+  initial begin : run_mbist_fault
+    wait (test_selected);
+    if (test_name == "mbist_fault") begin test_mbist_fault(); end_test(); end
   end
 
 endmodule

@@ -70,6 +70,16 @@ package rishikesh_sync_tb_pkg;
   int bin_total     = 64;
 
   // --------------------------------------------------------------------------
+  // SRAM fault selection, read by the macro model
+  // --------------------------------------------------------------------------
+  // The macro whose instance path contains sram_fault_instance returns
+  // sram_fault_value on read-data bit sram_fault_bit of both ports. An empty
+  // name selects no macro.
+  string sram_fault_instance = "";
+  int    sram_fault_bit      = 0;
+  bit    sram_fault_value    = 1'b1;
+
+  // --------------------------------------------------------------------------
   // Expected frame
   // --------------------------------------------------------------------------
   typedef struct packed {

@@ -793,3 +793,158 @@
     wait_frames(1200, "traffic after rst_n stopped a BIST");
     check_frame_counters("after rst_n stopped a BIST");
   endtask
+
+  // ==========================================================================
+  // Histogram clear: low bins of every engine, the last bin, a second clear
+  // ==========================================================================
+  task automatic test_hist_clear();
+    logic [383:0] crossing_hits;
+
+    start_chip();
+
+    // Bins 0x01 and 0x10 of channel 0 of every engine count on top of their
+    // power-up contents, so neither is 0 before the clear
+    set_run(1'b1);
+    do @(cycle_done); while (!(phase == 0 && crossing_offset == 3'd6));
+    crossing_hits = '0;
+    for (int engine = 0; engine < channel_total / 4; engine++) crossing_hits[48 * 1 + 4 * engine] = 1'b1;
+    script[crossing_index + 2] = crossing_hits;
+    crossing_hits = '0;
+    for (int engine = 0; engine < channel_total / 4; engine++) crossing_hits[48 * 0 + 4 * engine] = 1'b1;
+    script[crossing_index + 4] = crossing_hits;
+    wait_crossings(8);
+    set_run(1'b0);
+    wait_frames(300, "hits before the first clear");
+
+    // The first clear after rst_n
+    clear_histograms();
+    for (int engine = 0; engine < channel_total / 4; engine++) begin
+      check_bin(4 * engine, 8'h01, $sformatf("bin 0x01 of engine %0d after the first clear", engine));
+      check_bin(4 * engine, 8'h10, $sformatf("bin 0x10 of engine %0d after the first clear", engine));
+    end
+
+    // Bin 0x01 and the last bin (channel 3, offset 7, fine 7) of every
+    // engine count once from 0, then a second clear
+    set_run(1'b1);
+    do @(cycle_done); while (!(phase == 0 && crossing_offset == 3'd5));
+    crossing_hits = '0;
+    for (int engine = 0; engine < channel_total / 4; engine++) crossing_hits[48 * 7 + 4 * engine + 3] = 1'b1;
+    script[crossing_index + 2] = crossing_hits;
+    crossing_hits = '0;
+    for (int engine = 0; engine < channel_total / 4; engine++) crossing_hits[48 * 1 + 4 * engine] = 1'b1;
+    script[crossing_index + 3] = crossing_hits;
+    wait_crossings(7);
+    set_run(1'b0);
+    wait_frames(300, "hits before the second clear");
+    check_bin(3, 63, "last bin of engine 0 counted after the first clear");
+    check_bin(44, 1, "bin 0x01 of engine 11 counted after the first clear");
+
+    clear_histograms();
+    for (int engine = 0; engine < channel_total / 4; engine++) begin
+      check_bin(4 * engine, 8'h01, $sformatf("bin 0x01 of engine %0d after the second clear", engine));
+      check_bin(4 * engine + 3, 63, $sformatf("last bin of engine %0d after the second clear", engine));
+    end
+  endtask
+
+  // ==========================================================================
+  // rst_n with clk stopped and running, inputs high into the first cycle
+  // ==========================================================================
+  task automatic test_reset_clock_stop();
+    start_chip();
+
+    for (int round = 0; round < 2; round++) begin
+      // Every channel high for crossings, its frame sent
+      traffic = TRAFFIC_NONE;
+      wait_crossings(2);
+      #(1.0);
+      hit_in = '1;
+      wait_crossings(4);
+      wait_frames(300, "every channel high before rst_n");
+
+      // rst_n at its minimum length, with clk stopped low in the first round
+      @(cycle_done);
+      #(2.0);
+      if (round == 0) begin
+        clock_stopped = 1'b1;
+        #(2.0 * period_ns);
+      end
+      pulse_reset(RESET_CYCLES * period_ns);
+      if (round == 0) begin
+        #(3.0 * period_ns);
+        clock_stopped = 1'b0;
+      end
+
+      // The inputs stay high until slot 0 of the first cycle out of reset,
+      // whose sample is 0, so the first crossing has no hit
+      while (!active) @(cycle_done);
+      #(1.0);
+      hit_in = '0;
+      wait_crossings(6);
+      wait_frames(300, $sformatf("first crossings after rst_n with clk %s", round == 0 ? "stopped" : "running"));
+    end
+
+    // Normal traffic afterwards
+    traffic_per_mille = 30;
+    traffic           = TRAFFIC_RANDOM;
+    wait_crossings(40);
+    traffic = TRAFFIC_NONE;
+    wait_frames(1200, "traffic after rst_n with clk stopped");
+    check_frame_counters("after rst_n with clk stopped");
+  endtask
+
+  // ==========================================================================
+  // MBIST with a stuck read-data bit in one macro, then a clean MBIST
+  // ==========================================================================
+  task automatic mbist_expect(input logic [12:0] failing, input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    int          polls;
+
+    spi_write(REG_MBIST_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      spi_read(REG_MBIST_RESULT, value);
+      polls++;
+    end while (!value[RESULT_DONE] && polls < 16);
+    if (value !== ((32'h1 << RESULT_DONE) | 32'(failing)))
+      fail($sformatf("%s: MBIST_RESULT 0x%08h, expected done with fail bits 0x%04h", what, value, failing));
+
+    status = 32'h1 << STATUS_MBIST_DONE;
+    if (failing != '0) status |= 32'h1 << STATUS_MBIST_FAIL;
+    spi_expect(REG_STATUS, status,
+               (32'h1 << STATUS_MBIST_BUSY) | (32'h1 << STATUS_MBIST_DONE) | (32'h1 << STATUS_MBIST_FAIL),
+               $sformatf("%s: STATUS", what));
+  endtask
+
+  task automatic test_mbist_fault();
+    int engine;
+
+    start_chip();
+
+    // Read bit stuck at 1 in one histogram engine
+    engine              = random_range(0, channel_total / 4 - 1);
+    sram_fault_instance = $sformatf("g_hist[%0d].u_hist", engine);
+    sram_fault_bit      = random_range(0, 31);
+    sram_fault_value    = 1'b1;
+    note($sformatf("read bit %0d of engine %0d stuck at 1", sram_fault_bit, engine));
+    mbist_expect(13'(1 << engine), $sformatf("MBIST with a stuck bit in engine %0d", engine));
+
+    // Read bit stuck at 0 in the derandomizer
+    sram_fault_instance = "u_derand.u_sram";
+    sram_fault_bit      = random_range(0, 31);
+    sram_fault_value    = 1'b0;
+    note($sformatf("read bit %0d of the derandomizer stuck at 0", sram_fault_bit));
+    mbist_expect(13'h1000, "MBIST with a stuck bit in the derandomizer");
+
+    // Fault removed: the next start clears the results and passes
+    sram_fault_instance = "";
+    mbist_expect(13'h0, "MBIST with no fault");
+    bins_zero();
+
+    traffic_per_mille = 30;
+    traffic           = TRAFFIC_RANDOM;
+    wait_crossings(30);
+    traffic = TRAFFIC_NONE;
+    wait_frames(1200, "traffic after MBIST");
+    check_frame_counters("after MBIST");
+  endtask
