@@ -21,7 +21,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 # ----------------------------------------------------------------------------
 
 test: model-test bench layout layout-check equiv-place netlist-xcheck netlist-mbist \
-      early check-floorplan
+      scan-shift early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Reference model
