@@ -5,8 +5,14 @@
 # Each core supply pad gets one strap into the ring, so the core draws its
 # current from these pads alone. VDD leaves its pad on TopMetal2 and VSS on
 # TopMetal1 (west and east: on TopMetal2 over a TopMetal1 landing), so that
-# neither crosses the other ring on its own layer. The vias come from the
-# grid of existing wires defined below.
+# neither crosses the other ring on its own layer.
+#
+# The grid generator takes any earlier wire, of the same net too, as an
+# obstruction and cuts its ring open round it. So the straps that land on a
+# ring side of their own layer (VDD on the north and south sides, TopMetal2)
+# are drawn after the grid, by pdn_post.tcl, and need no vias. The others
+# are drawn before it and take their vias from the grid of existing wires
+# in pdn.tcl. ::pad_strap_stage says which set this pass draws.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set core  [$block getCoreArea]
@@ -20,6 +26,7 @@ set strap_width [ord::microns_to_dbu 60.0]
 # edge of its own ring.
 set reach(VDD) [ord::microns_to_dbu [expr {$::ring_offset + $::ring_width + $::ring_spacing}]]
 set reach(VSS) [ord::microns_to_dbu $::ring_offset]
+set clearance  [ord::microns_to_dbu $::ring_spacing]
 
 proc pin_depth {master pin layer_name} {
   # Distance from the pad's outer edge to the core-most edge of the pin on
@@ -64,6 +71,10 @@ foreach inst [$block getInsts] {
     set side north
   }
   set vertical_row [expr {$side in {west east}}]
+  set after_grid [expr {$net_name eq "VDD" && !$vertical_row}]
+  if {$after_grid != ($::pad_strap_stage eq "post")} {
+    continue
+  }
   if {$vertical_row} {
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
   } else {
@@ -105,7 +116,14 @@ foreach inst [$block getInsts] {
     }
     set half [expr {$strap_width / 2}]
     if {$vertical_row} {
-      add_strap $net $layer_name $a [expr {$centre - $half}] $b [expr {$centre + $half}]
+      # A pad beside a corner keeps clear of the ring's TopMetal2 sides.
+      set low  [expr {$centre - $half}]
+      set high [expr {$centre + $half}]
+      if {$layer_name eq "TopMetal2"} {
+        set low  [expr {max($low, [$core yMin] - $reach($net_name) + $clearance)}]
+        set high [expr {min($high, [$core yMax] + $reach($net_name) - $clearance)}]
+      }
+      add_strap $net $layer_name $a $low $b $high
     } else {
       add_strap $net $layer_name [expr {$centre - $half}] $a [expr {$centre + $half}] $b
     }

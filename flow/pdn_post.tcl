@@ -1,6 +1,17 @@
 # ============================================================================
-# pdn_post.tcl : vias dropped on the supply bond pads removed
+# pdn_post.tcl : late VDD pad straps, bond-pad vias removed
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# VDD straps onto the north and south ring sides
+# ----------------------------------------------------------------------------
+
+set ::pad_strap_stage post
+source [file join [file dirname [info script]] pad_straps.tcl]
+
+# ----------------------------------------------------------------------------
+# Vias on the supply bond pads
+# ----------------------------------------------------------------------------
 
 # The grid of existing wires also joins TopMetal1 and TopMetal2 inside the
 # supply bond pads, which carry their own cuts; those extra vias go.
