@@ -2,8 +2,6 @@
 # func.sdc : functional mode at 140.8 MHz
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Main clock
 # ----------------------------------------------------------------------------
@@ -63,14 +61,15 @@ set_load 10.0 [all_outputs]
 # SPI interface
 # ----------------------------------------------------------------------------
 
-set spi_outside [at_mean_arrival spi_sclk]
-
-set_input_delay  {*}$spi_outside -max 45.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay  {*}$spi_outside -min 45.0 [get_ports {spi_mosi spi_cs_n}]
+# The budgets count from the spi_sclk edge at its pad, where the master
+# sees it, so they are given against the clock's source and not against the
+# mean arrival at the registers.
+set_input_delay  -clock spi_sclk -max 45.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock spi_sclk -min 45.0 [get_ports {spi_mosi spi_cs_n}]
 
 # spi_miso leaves on the falling edge, so this gives it 10 ns to the pad.
-set_output_delay {*}$spi_outside -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min  0.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min  0.0 [get_ports spi_miso]
 
 # ----------------------------------------------------------------------------
 # Readout port

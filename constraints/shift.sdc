@@ -2,8 +2,6 @@
 # shift.sdc : scan shift and capture at 20 MHz
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Test clock
 # ----------------------------------------------------------------------------
@@ -46,13 +44,13 @@ set_load 10.0 [all_outputs]
 # Tester ports
 # ----------------------------------------------------------------------------
 
-set outside [at_mean_arrival clk]
-
+# The tester's budgets count from the test clock at the clk pad, so they
+# are given against the clock's source.
 set tester_inputs [get_ports {
   hit_in[*] rst_n fc_bcr fc_cal spi_sclk spi_cs_n spi_mosi test_mode scan_en
 }]
 
-set_input_delay  {*}$outside -max 10.0 $tester_inputs
-set_input_delay  {*}$outside -min  0.0 $tester_inputs
-set_output_delay {*}$outside -max 10.0 [all_outputs]
-set_output_delay {*}$outside -min  0.0 [all_outputs]
+set_input_delay  -clock clk -max 10.0 $tester_inputs
+set_input_delay  -clock clk -min  0.0 $tester_inputs
+set_output_delay -clock clk -max 10.0 [all_outputs]
+set_output_delay -clock clk -min  0.0 [all_outputs]
