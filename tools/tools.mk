@@ -41,13 +41,20 @@ synth: $(NETLIST)
 
 # Each stage is called by its do- target, which runs it from the previous
 # stage's saved database without the flow's own dependency checks.
+# The tree builder fills in the ribs that the planning hook lays out; with
+# no net list it would rebuild the whole tree from the clk root.
+LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_skew 0 \
+  -clk_nets {clock_rib_* clock_falling_* clock_output_* clock_gate* clock_spi}
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   OPENROAD_EXE=$(LAYOUT_TOOL) \
   SYNTH_NETLIST_FILES=$(NETLIST) \
-  SDC_FILE=$(FLOW_SDC)
+  SDC_FILE=$(FLOW_SDC) \
+  CTS_ARGS='$(LAYOUT_CTS_ARGS)'
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-placed
+.PHONY: layout-netlist layout-floorplan layout-place layout-placed layout-cts layout-route \
+        layout-finish
 
 # One stage again from its predecessor's database, as in layout-step-3_4_place_resized.
 layout-step-%:
@@ -62,6 +69,15 @@ layout-floorplan:
 
 layout-place:
 	$(FLOW_MAKE) do-place
+
+layout-cts:
+	$(FLOW_MAKE) do-cts
+
+layout-route:
+	$(FLOW_MAKE) do-route
+
+layout-finish:
+	$(FLOW_MAKE) do-finish
 
 layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
