@@ -77,7 +77,7 @@ layout-route:
 	$(FLOW_MAKE) do-route
 
 layout-finish:
-	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-finish do-gds
 
 layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
