@@ -104,6 +104,38 @@ export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = TopMetal1
 export OR_SEED            = 1
 
+# Clock tree. The trunk, its ribs and the local clock gates are laid out by
+# cts_plan.tcl, the tree builder fills in each rib, and cts_balance.tcl pads
+# the ribs to one latency. The kit's fanout limit of 8 binds the leaves of
+# the tree too. Setup and hold are repaired after the SDC is read again on
+# the built tree, and the stage no longer holds the SDC's path, so
+# TIMING_SDC_FILE carries it.
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC_FILE        = $(SDC_FILE)
+export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_plan.tcl
+export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
+
+# Routing. Global routing keeps some overflow in the corridor between the
+# keep-out and the first macro and in the column gap. The detailed router
+# clears it, so global routing may end with it. Setup and hold are repaired
+# once more on the extracted wires after detailed routing, with margins for
+# sign-off's maximum RC.
+export PRE_GLOBAL_ROUTE_TCL         = $(LAYOUT_DIR)/route_pre.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_DIR)/route_eco.tcl
+export ROUTE_SETUP_MARGIN           = 0.5
+export ROUTE_LIMIT_MARGIN           = 25
+
+# Finishing. The fillers are plain, since the kit's decap cells break M1.b,
+# and the kit's seal ring is drawn before the GDS merge.
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SEAL_GDS              = $(OBJECTS_DIR)/sealring.gds
+export PRE_FINAL_REPORT_TCL  = $(LAYOUT_DIR)/finish_ports.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/finish_seal.tcl
+
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------

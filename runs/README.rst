@@ -33,12 +33,32 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 11   detailed placement          -0.216       -78.19       -0.68       n/a       n/a    2,056,336
 12   detailed placement          +0.690       -84.61       -0.68       n/a       n/a    2,056,456
 13   detailed placement, scan    +0.210       -75.81       -0.67       n/a       n/a    2,070,664
+20   global route, stopped       -0.25        -0.9         +0.10       10,084    n/a    n/a
+21   global route, stopped       -0.41        -4.5         +0.10       1,223     n/a    n/a
+22   GDS                         -1.972       -69.7        +0.010      2,040     0      2,211,529
+23   GDS                         -0.198       -0.45        -0.552      2,730     0      2,204,004
+24   GDS                         -0.071       -0.07        -0.003      2,259     0      2,202,273
+25   GDS                         -0.178       -0.62        +0.010      3,019     0      2,202,919
+26   GDS                         +0.047       0.0          +0.010      2,216     0      2,207,911
+27   GDS, scan                   +0.026       0.0          -2.568      4,304     0      2,211,135
+28   GDS, scan                   -0.529       -8.15        -2.574      3,912     0      2,210,973
+29   GDS, scan                   +0.026       0.0          -2.568      4,304     0      2,211,135
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
 clock's ideal-clock artifact their all-group figures are -5.07, -6.08 and
 -4.68 ns, which the TNS includes. Their hold figure is the slow corner's, before hold
 repair. Runs 07 to 13 are in one record.
+
+Runs 20 to 26 went on from run 12's placement through the clock tree and
+routing, and runs 27 to 29 from a placement with the scan chains. The
+figures of runs 20 and 21 are the flow's own after the clock tree, with
+placement parasitics. Those of runs 22 to 29 are the sign-off command's on
+the routed DEF, setup at the slow corner in ``func`` and ``mbist`` and hold
+over all modes and corners. The hold misses of runs 27 to 29 are the
+``shift`` mode's, and run 29 holds +0.050 ns in the other two. Run 29 is
+the current routed layout. Their overflow is what global routing
+left before the detailed router cleared it.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -55,5 +75,7 @@ against the core of 3.928 mm2.
 * ``07_placed_timing.rst``: runs 07 to 13, placed timing by mode and the
   RTL fixes it called for; run 13, with the scan chains, is the current
   layout.
+* ``20_clock_tree_routing.rst``: runs 20 to 29, the planned clock tree,
+  routing, the repair after routing and the GDS.
 * ``delay_depth.rst``: the cell count at each delay depth at first
   synthesis.
