@@ -96,3 +96,13 @@ scan-shift:
 	  --results $(FLOW_RESULTS) --work $(SCAN_DIR) \
 	  --writer "$(LAYOUT_TOOL) -exit -no_init -threads 4" \
 	  --simulator "$(SIM_TOOL) sim -nospecify --threads 4 --top scan_shift_tb -f"
+
+# ----------------------------------------------------------------------------
+# Presence of the team's tools
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-check
+tools-check:
+	@status=0; for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "required tool $$tool is not installed"; status=1; }; \
+	done; exit $$status
