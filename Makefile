@@ -14,7 +14,7 @@ VENV       := build/venv
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: test model-test bench layout layout-check early check-floorplan \
-        placed-timing picture signoff clean
+        placed-timing picture gds clock-report signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -73,11 +73,26 @@ picture:
 	  openroad -no_splash -gui scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
-# Full sign-off, outside CI
+# Clock tree, routing and GDS, outside CI
 # ----------------------------------------------------------------------------
 
-signoff:
+gds: layout
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-finish
+
+# Insertion delay and skew at every sink's active edge, at each corner
+clock-report:
+	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/clock_tree_report.tcl
+
+# ----------------------------------------------------------------------------
+# Full sign-off with the project's own scripts, outside CI
+# ----------------------------------------------------------------------------
+
+signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report check-floorplan netlist-xcheck \
+	  netlist-mbist scan-shift
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv
