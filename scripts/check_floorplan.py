@@ -155,6 +155,9 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in components:
+        # Fillers added at the end of the flow take no share
+        if component["master"].startswith(("sg13g2_fill_", "sg13g2_decap_")):
+            continue
         box = component_box(component, sizes)
         if box[0] >= core[0] and box[2] <= core[2] and box[1] >= core[1] and box[3] <= core[3]:
             used += (box[2] - box[0]) * (box[3] - box[1])
