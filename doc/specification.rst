@@ -727,9 +727,12 @@ range. The counts include the 94 pads and 13 macros.
 14.1 Die and core
 -----------------
 
-The die is square, fixed at RTL freeze by the larger of the pad ring and a
-core at 52% starting utilization, and it never grows afterwards. The sizes
-below are computed from the pad cells' LEF and the current estimates.
+The die is square. It was fixed at RTL freeze by the larger of the pad ring
+and a core at 52% starting utilization, and it never grows afterwards. The
+RTL was frozen at commit 4ae497c, the last commit that changes ``rtl/``; a
+later RTL change needs a reason from a report, a review or a failing test.
+The table below derives both sizes from the pad cells' LEF and the
+synthesized netlist of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -741,42 +744,35 @@ below are computed from the pad cells' LEF and the current estimates.
    * - Pad cell, corner cell
      - 80 × 180 um, 180 × 180 um
      - Kit IO library.
+   * - I/O fillers beside supply pads, west and north
+     - 3 × 1 um
+     - The kit's supply pads break rule Cnt.b where they abut another pad.
    * - Pad ring, west and north sides (26 pads)
-     - 2,720 um
-     - 26 × 80 + 2 × 180 + 2 × (70 bond pad + 70 seal-ring offset).
-   * - Opening inside the pad cells
-     - 2,080 um
-     - 2,720 − 2 × (70 + 70 + 180).
-   * - Core ring band, each side
-     - 35 um
-     - 5 clearance + 10 VSS + 5 spacing + 10 VDD + 5 offset.
+     - 2,723 um
+     - 26 × 80 + 3 × 1 + 2 × 180 + 2 × (70 bond pad + 70 seal-ring
+       offset).
    * - Core
-     - 2,010 × 2,010 um
-     - 2,080 − 2 × 35.
-   * - Keep-out, south-west core corner
-     - 250 × 250 um
-     - Reserved for the radiation and process monitor.
-   * - Keep-out with the ring step
-     - 285 × 285 um
-     - 250 + 35.
-   * - Placeable core
-     - 3.96 mm²
-     - 2.010² − 0.285².
+     - 1,982.9 × 1,980.7 um
+     - 50 um inside the pads' inner edge for the supply ring, snapped to
+       0.48 um sites and 3.78 um rows.
+   * - Core area
+     - 3.928 mm²
+     - Including the 250 × 250 um keep-out.
    * - Macros
-     - 1.25 mm²
+     - 1.251 mm²
      - 13 × 702.83 × 136.97 um.
-   * - Cells (estimate)
-     - 0.75 mm²
-     - About 9,000 scan flops at about 65 um² and 20,000 other cells at
-       about 8 um².
-   * - Utilization
-     - about 51%
-     - (1.25 + 0.75) / 3.96.
+   * - Cells at synthesis
+     - 0.658 mm²
+     - 28,690 logic cells, before scan and repair.
+   * - Starting utilization in the pad-limited core
+     - 48.6%
+     - (1.251 + 0.658) / 3.928.
+   * - Core at 52%
+     - 1,916 um square
+     - (1.909 / 0.52) mm², a die of 2,656 um.
 
-A core at 52% would need 2.00 / 0.52 + 0.08 = 3.93 mm², a side of 1,982 um
-and a die of 2,692 um. The die is therefore pad-limited at 2,720 um, and it
-stays so while the cells take less than about 0.81 mm². The freeze computes
-both from the synthesized area and takes the larger.
+The pad ring is the larger, so the die is pad-limited at 2,723 um square.
+Scan flops and repair bring the placed utilization to about 53%.
 
 14.2 Placement
 --------------
