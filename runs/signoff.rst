@@ -47,10 +47,10 @@ macros        pass                        pass
 grid          pass                        pass
 antenna       pass                        pass
 routing       fail, port nets             fail, port nets
-power         pass, 251.4 mW              pass
+power         pass, 251.4 mW              pass, 253.0 mW
 ir            fail, 2.23% VDD             pass, 0.61% VDD, 0.66% VSS
 drc           fail, density rules         fail, density rules
-lvs           pass                        not finished, see below
+lvs           pass                        pass
 corners       pass                        pass
 parasitics    pass                        pass
 slack         fail, -0.071 ns setup       fail, shift hold and removal
@@ -59,8 +59,8 @@ electrical    fail, trunk fanout 11       pass
 sdc           fail, SPI and shift ports   pass
 constrained   pass                        pass
 exceptions    pass                        pass
-goals         pass                        not finished
-record        error, no recorded row      not finished
+goals         pass                        pass
+record        error, no recorded row      error, no recorded row
 ============  ==========================  ==========================
 
 2. Report lines
@@ -117,9 +117,7 @@ record        error, no recorded row      not finished
 * Record. No run has been recorded with ``--record``, which waits for a
   layout without open items.
 
-4. Not finished
----------------
-
-The LVS, goals and record checks of ``full2`` had not ended when these
-figures were written; the LVS figure in the README is that of ``full1``,
-on the layout of run 24.
+``full2`` ends with 25 checks passed, mutants open, and routing, drc,
+slack and record failed (setup +0.026 ns, hold -2.568 ns in shift, power
+252.98 mW, cell area 959,670 um2 without fill and macros, signal wire
+length 6.53 m).
