@@ -76,14 +76,21 @@ picture:
 # Clock tree, routing and GDS, outside CI
 # ----------------------------------------------------------------------------
 
+# The routed layout is timed by sign-off, and the last repair works on that
+# run's parasitics and slack. A run that fails on slack (exit 1) serves;
+# one that cannot read the layout (exit 2) stops the build.
 gds: layout
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-cts
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-finish
+	$(SIGNOFF) run $(CONFIG) -D variant=base --only timing --out build/signoff/pre_eco \
+	  -j $(JOBS) > build/signoff/pre_eco.log 2>&1 || test $$? -eq 1
+	tail -3 build/signoff/pre_eco.log
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-eco ECO_SIGNOFF=build/signoff/pre_eco
 
 # Insertion delay and skew at every sink's active edge, at each corner
 clock-report:
-	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(ECO_RESULTS)/6_final.def openroad -no_splash -exit scripts/clock_tree_report.tcl
 
 # ----------------------------------------------------------------------------
 # Full sign-off with the project's own scripts, outside CI

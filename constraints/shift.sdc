@@ -31,6 +31,10 @@ set_timing_derate -late  1.05 -net_delay
 # capture are timed.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds rst_n high in test mode, through shift and capture, so no
+# reset fires while patterns are applied.
+set_case_analysis 1 [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Board
 # ----------------------------------------------------------------------------

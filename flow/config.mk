@@ -129,6 +129,12 @@ export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_DIR)/route_eco.tcl
 export ROUTE_SETUP_MARGIN           = 0.5
 export ROUTE_LIMIT_MARGIN           = 25
 
+# Last repair on sign-off's parasitics of the routed layout, with small
+# margins, since the wires are those that sign-off reads.
+export ECO_SETUP_MARGIN     = 0.05
+export ECO_HOLD_MARGIN      = 0.03
+export ECO_SCAN_HOLD_MARGIN = 0.05
+
 # Finishing. The fillers are plain, since the kit's decap cells break M1.b,
 # and the kit's seal ring is drawn before the GDS merge.
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -440,3 +440,9 @@ foreach flops $chain_order {
   incr chain
 }
 close $listing
+
+# ----------------------------------------------------------------------------
+# Input hold chains
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] input_hold.tcl]

@@ -8,10 +8,15 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The layout after the last repair; "-D variant=base" takes the routed
+# layout before it, whose timing run the repair reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/synth/rishikesh_sync.v"
-def   = "build/flow/results/ihp-sg13g2/rishikesh_sync/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/rishikesh_sync/base/6_final.gds"
+def   = "build/flow/results/ihp-sg13g2/rishikesh_sync/$variant/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/rishikesh_sync/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the pad ring's Liberty beside the kit's cells

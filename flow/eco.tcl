@@ -1,0 +1,112 @@
+# ============================================================================
+# eco.tcl : last repair on sign-off parasitics, then routing again
+# ============================================================================
+
+# The routed layout is timed once by sign-off, and this stage repairs what
+# that run still shows, on the same extracted wires: setup and hold in the
+# functional constraints, and hold into scan inputs in shift. Only the
+# touched nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_base.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set timing $::env(ECO_SIGNOFF)/timing
+
+# ----------------------------------------------------------------------------
+# Parasitics of sign-off
+# ----------------------------------------------------------------------------
+
+read_spef -corner slow $::env(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+report_worst_slack -max
+report_worst_slack -min
+
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Functional repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Scan inputs short of hold in shift
+# ----------------------------------------------------------------------------
+
+# A scan input pin is read only while scan_en is high, so a delay cell in
+# front of it changes no functional path. The pins come from sign-off's
+# shift-mode hold slack at every corner.
+set scan_margin $::env(ECO_SCAN_HOLD_MARGIN)
+set short_pins {}
+foreach facts [glob $timing/shift/*/sta.tsv] {
+  set input [open $facts]
+  while {[gets $input line] >= 0} {
+    lassign [split $line \t] kind side check - slack endpoint
+    if {$kind eq "slack" && $side eq "min" && $check eq "hold" && $slack < $scan_margin} {
+      if {[string match */SCD $endpoint]} {
+        lappend short_pins $endpoint
+      } else {
+        utl::warn FLW 791 "Shift hold of $endpoint is $slack ns, not on a scan input."
+      }
+    }
+  }
+  close $input
+}
+set short_pins [lsort -unique $short_pins]
+
+array set cell_of {}
+foreach inst [$block getInsts] {
+  set cell_of([string map {\\ {}} [$inst getName]]) $inst
+}
+
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set index 0
+foreach endpoint $short_pins {
+  set cell $cell_of([file dirname $endpoint])
+  set pin  [$cell findITerm SCD]
+  set net  [$pin getNet]
+  set delay [odb::dbInst_create $block $delay_master eco_scan_hold_$index]
+  set delayed [odb::dbNet_create $block eco_scan_hold_${index}_x]
+  $pin disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed
+  $pin connect $delayed
+  $delay setLocation {*}[$cell getLocation]
+  $delay setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 792 "Delay cells before $index scan inputs."
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -or_seed $::env(OR_SEED) -verbose 1
+
+# Antenna repair adds diodes only where the new wires need them.
+if {[check_antennas] > 0} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -or_seed $::env(OR_SEED) -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
