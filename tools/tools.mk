@@ -54,7 +54,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_DIR) -f $(FLOW_HOME)/Makefile
   CTS_ARGS='$(LAYOUT_CTS_ARGS)'
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-placed layout-cts layout-route \
-        layout-finish
+        layout-finish layout-eco
 
 # One stage again from its predecessor's database, as in layout-step-3_4_place_resized.
 layout-step-%:
@@ -78,6 +78,19 @@ layout-route:
 
 layout-finish:
 	$(FLOW_MAKE) do-finish do-gds
+
+# The last repair starts from the routed layout and sign-off's timing run of
+# it (ECO_SIGNOFF), and finishes in a flow variant of its own.
+ECO_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/pre_eco
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rishikesh_sync/eco
+
+layout-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SIGNOFF=$(abspath $(ECO_SIGNOFF)) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
