@@ -131,7 +131,8 @@ export ROUTE_LIMIT_MARGIN           = 25
 
 # Last repair on sign-off's parasitics of the routed layout, with small
 # margins, since the wires are those that sign-off reads.
-export ECO_SETUP_MARGIN     = 0.05
+export ECO_LIMIT_MARGIN     = 5
+export ECO_SETUP_MARGIN     = 0.1
 export ECO_HOLD_MARGIN      = 0.03
 export ECO_SCAN_HOLD_MARGIN = 0.05
 

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The routed layout is timed once by sign-off, and this stage repairs what
-# that run still shows, on the same extracted wires: setup and hold in the
-# functional constraints, and hold into scan inputs in shift. Only the
+# that run still shows, on the same extracted wires: slew, load, setup and
+# hold in the functional constraints, and hold into scan inputs in shift. Only the
 # touched nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,6 +30,20 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Functional repair
 # ----------------------------------------------------------------------------
+
+# The scan enable tree is kept from the flow's repair, which would rebuild
+# it deep. Here it is free, so that a branch over the slew limit is mended.
+set enable_tree {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buf_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend enable_tree $inst
+  }
+}
+repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN) -verbose
+foreach inst $enable_tree {
+  $inst setDoNotTouch 1
+}
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -92,6 +92,29 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# The placement guide that most of the cells belong to, or NULL
+proc common_guide {cells} {
+  array set count {}
+  set best NULL
+  set best_count 0
+  foreach cell $cells {
+    set guide [$cell getGroup]
+    if {$guide eq "NULL"} {
+      continue
+    }
+    set name [$guide getName]
+    if {![info exists count($name)]} {
+      set count($name) 0
+    }
+    incr count($name)
+    if {$count($name) > $best_count} {
+      set best $guide
+      set best_count $count($name)
+    }
+  }
+  return $best
+}
+
 # Greedy path through a set of flops from a start point
 proc nearest_path {flops x y} {
   set path {}
@@ -363,8 +386,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# Buffers of eight loads each, grouped in chain order so that every group is
-# local, up to a root of eight or fewer on the pad's net. Placement repair
+# Buffers of up to eight loads each, grouped in chain order so that every
+# group is local, up to a root of eight or fewer on the pad's net. A leaf
+# group also ends where the chain jumps further than the span, since one
+# leaf net across two engines broke the slew limit. A buffer joins the
+# placement guide of most of its loads, since a guide's box keeps every
+# other cell out and would push it away from them. Placement repair
 # would tear the tree down and rebuild it twenty levels deep, so its buffers
 # are sized here by level and kept from repair.
 set buffer_masters [list [$db findMaster sg13g2_buf_2] [$db findMaster sg13g2_buf_4] \
@@ -377,11 +404,29 @@ foreach flops $chain_order {
 }
 set level 0
 set buffers {}
+set leaf_span [ord::microns_to_dbu 80]
 while {[llength $loads] > $group_fanout} {
   set drivers {}
-  for {set index 0} {$index < [llength $loads]} {incr index $group_fanout} {
-    set group [lrange $loads $index [expr {$index + $group_fanout - 1}]]
-    set name scan_en_buf_${level}_[expr {$index / $group_fanout}]
+  set groups {}
+  set group {}
+  foreach load $loads {
+    lassign [center [$load getInst]] load_x load_y
+    if {[llength $group] == $group_fanout || ([llength $group] > 0 && $level == 0
+        && abs($load_x - $first_x) + abs($load_y - $first_y) > $leaf_span)} {
+      lappend groups $group
+      set group {}
+    }
+    if {[llength $group] == 0} {
+      set first_x $load_x
+      set first_y $load_y
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  set group_index 0
+  foreach group $groups {
+    set name scan_en_buf_${level}_$group_index
+    incr group_index
     set master [lindex $buffer_masters [expr {min($level, 2)}]]
     set buffer [odb::dbInst_create $block $master $name]
     lappend buffers $buffer
@@ -397,6 +442,10 @@ while {[llength $loads] > $group_fanout} {
       incr y $load_y
     }
     place_at $buffer [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    set guide [common_guide [lmap load $group {$load getInst}]]
+    if {$guide ne "NULL"} {
+      $guide addInst $buffer
+    }
     lappend drivers [$buffer findITerm A]
   }
   set loads $drivers
