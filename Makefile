@@ -14,7 +14,7 @@ VENV       := build/venv
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: test model-test bench layout layout-check early check-floorplan \
-        placed-timing picture gds clock-report signoff clean
+        placed-timing picture gds fill clock-report signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -83,10 +83,20 @@ gds: layout
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-cts
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-finish
-	$(SIGNOFF) run $(CONFIG) -D variant=base --only timing --out build/signoff/pre_eco \
-	  -j $(JOBS) > build/signoff/pre_eco.log 2>&1 || test $$? -eq 1
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) -D variant=base -D stream=6_final --only timing \
+	  --out build/signoff/pre_eco -j $(JOBS) > build/signoff/pre_eco.log 2>&1 || test $$? -eq 1
 	tail -3 build/signoff/pre_eco.log
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-eco ECO_SIGNOFF=build/signoff/pre_eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fill
+
+# Metal and active fill, added to the routed GDS alone
+ECO_LAYOUT := build/flow/results/ihp-sg13g2/rishikesh_sync/eco
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),/opt/eda/bin/python)
+
+fill:
+	$(KLAYOUT_PYTHON) scripts/metal_fill.py --gds $(ECO_LAYOUT)/6_final.gds \
+	  --def $(ECO_LAYOUT)/6_final.def --out $(ECO_LAYOUT)/6_final_filled.gds
 
 # Insertion delay and skew at every sink's active edge, at each corner
 clock-report:

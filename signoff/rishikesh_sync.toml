@@ -8,15 +8,17 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
-# The layout after the last repair; "-D variant=base" takes the routed
-# layout before it, whose timing run the repair reads.
+# The layout after the last repair, with its fill; "-D variant=base -D
+# stream=6_final" takes the routed layout before it, whose timing run the
+# repair reads.
 [vars]
 variant = "eco"
+stream  = "6_final_filled"
 
 [files]
 synth = "build/synth/rishikesh_sync.v"
 def   = "build/flow/results/ihp-sg13g2/rishikesh_sync/$variant/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/rishikesh_sync/$variant/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/rishikesh_sync/$variant/$stream.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the pad ring's Liberty beside the kit's cells
@@ -97,7 +99,7 @@ reason = "the clk domain is released through its two-flop reset synchronizer"
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test mode takes every asynchronous reset straight from the pad, past its synchronizer, so that scan shift never fires a reset; the tester holds rst_n high during shift"
+reason = "test mode takes every asynchronous reset straight from the pad, past its synchronizer, so that scan shift never fires a reset; the tester holds rst_n high in test mode, which the shift mode's case analysis states"
 
 # ----------------------------------------------------------------------------
 # Crossings: SPI and clk
@@ -152,6 +154,15 @@ reason = "the layout flow swaps every flop for its scan twin and stitches 8 chai
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches ahead of each chain's falling-edge segment, transparent while clk is low, so that every flop holds one bit per shift cycle; they feed only scan inputs"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as at a release of a design of over
+# 10,000 cells; the main rules and the density rules run in full.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Power: the power-virus run of the testbench, over its 20,000 counted cycles
