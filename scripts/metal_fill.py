@@ -130,7 +130,7 @@ def blocked_areas(layout, top, row_height):
     seal_index = layout.find_layer(*EDGE_SEAL)
     masters = {}
     feol = db.Region()
-    macros = db.Region()
+    macros = {name: db.Region() for name, _, _, _ in METALS}
     seal = db.Region()
 
     # Cell outlines and device extents, one box per master
@@ -148,19 +148,31 @@ def blocked_areas(layout, top, row_height):
                 outline = cell.bbox()
             feol_box = outline + (devices.enlarged(feol_space, feol_space) if not devices.empty() else db.Box())
 
-            # Macros and the pad ring, which are taller than two rows, take
-            # no metal fill.
+            # The pad ring and the macros, which are taller than two rows,
+            # take no metal fill. A macro takes fill on the metals that it
+            # does not draw: the SRAM draws no Metal5, so Metal5 fill may
+            # cover it, clear of the grid's stripes.
             tall = not outline.empty() and outline.height() * dbu > 2 * row_height + 0.01
-            masters[cell.cell_index()] = (sealed, feol_box, outline if tall or bond_pad else db.Box())
-        sealed, feol_box, macro_box = masters[cell.cell_index()]
+            pad_ring = bond_pad or (tall and cell.name.startswith("sg13g2_"))
+            drawn = set()
+            if pad_ring:
+                drawn = {name for name, _, _, _ in METALS}
+            elif tall:
+                for name, layer, _, _ in METALS:
+                    for datatype in (0, 2):
+                        index = layout.find_layer(layer, datatype)
+                        if index is not None and not cell.bbox_per_layer(index).empty():
+                            drawn.add(name)
+            masters[cell.cell_index()] = (sealed, feol_box, outline, drawn)
+        sealed, feol_box, macro_box, drawn = masters[cell.cell_index()]
         for trans in inst.cell_inst.each_cplx_trans():
             if sealed:
                 seal.insert(db.Region(cell.begin_shapes_rec(seal_index)).transformed(trans))
                 continue
             if not feol_box.empty():
                 feol.insert(feol_box.transformed(trans))
-            if not macro_box.empty():
-                macros.insert(macro_box.transformed(trans))
+            for name in drawn:
+                macros[name].insert(macro_box.transformed(trans))
 
     # Device shapes drawn in the top cell itself
     for layer in FEOL_LAYERS:
@@ -168,7 +180,7 @@ def blocked_areas(layout, top, row_height):
         if index is not None:
             feol.insert(db.Region(top.shapes(index)).sized(feol_space))
 
-    return seal.merged(), feol.merged(), macros.merged()
+    return seal.merged(), feol.merged(), {name: region.merged() for name, region in macros.items()}
 
 
 def fill_area(layout, top, seal, keepout_origin):
@@ -243,7 +255,7 @@ def feol_script():
 
 
 def metal_script(name, inputs, passes, opening):
-    room = ["(metal_area & _tile.sized(-tile_margin))"]
+    room = ["(metal_area_%s & _tile.sized(-tile_margin))" % name]
     for input_name, space in inputs:
         room.append("%s.sized(%d)" % (input_name, space) if space else input_name)
     lines = ["var room = (%s).sized(-%d).sized(%d)" % (" - ".join(room), opening, opening),
@@ -266,7 +278,7 @@ def fill(layout, top, keepout_origin, row_height, threads):
     seal, feol_block, macro_block = blocked_areas(layout, top, row_height)
     area = fill_area(layout, top, seal, keepout_origin)
     feol_area = area - feol_block
-    metal_area = area - macro_block.sized(int(round(BLOCK_MARGIN / dbu)))
+    block_margin = int(round(BLOCK_MARGIN / dbu))
 
     die = top.bbox()
     templates = Templates(dbu, die.right, die.top)
@@ -299,7 +311,8 @@ def fill(layout, top, keepout_origin, row_height, threads):
     processor.queue(feol_script())
 
     # Metal1 to Metal5
-    template_input("metal_area", templates.region(metal_area))
+    for name, _, _, _ in METALS:
+        template_input("metal_area_" + name, templates.region(area - macro_block[name].sized(block_margin)))
     margin = METAL_MARGIN
 
     # Templates per family and direction

@@ -95,12 +95,6 @@ from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the clk domain is released through its two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test mode takes every asynchronous reset straight from the pad, past its synchronizer, so that scan shift never fires a reset; the tester holds rst_n high in test mode, which the shift mode's case analysis states"
-
 # ----------------------------------------------------------------------------
 # Crossings: SPI and clk
 # ----------------------------------------------------------------------------
