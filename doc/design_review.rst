@@ -243,6 +243,23 @@ covers it.
      - cosmetic
      - The done cycle still reads busy.
      - ``mbist``
+   * - L7
+     - In ``shift`` every input path missed hold by up to 2.57 ns, and
+       ``rst_n`` missed removal by 1.97 ns, because the tester's budgets
+       count from the ``clk`` pad and the tree reaches the flops about
+       2.7 ns later.
+     - blocks sign-off
+     - Delay chains behind the inputs that flops sample in test mode, and
+       ``rst_n`` held high in test mode (specification, section 10).
+     - layout runs 30 and 31
+   * - L8
+     - Timing repair built the synchronized reset into a string of about
+       forty buffers, 6.4 ns at the slow corner, and missed recovery at 514
+       flops.
+     - blocks sign-off
+     - A planned reset tree, built by location and kept from repair
+       (specification, section 15).
+     - layout run 31
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
 script and power and IR run follow the first layout. R4 and the netlist part

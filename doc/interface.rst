@@ -667,8 +667,11 @@ section 8. The table below gives what the pins and the chip show after it.
 With ``test_mode`` = 1 the chip is a scan design, clocked at 20 MHz on
 ``clk``. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. Chain k enters
 on ``hit_in[k]`` (k = 0 to 3) or ``hit_in[k + 20]`` (k = 4 to 7) and leaves on
-``dout[k]``. Every asynchronous reset follows the ``rst_n`` pad, which is
-held high during shift, and ``spi_cs_n`` resets nothing. The other outputs
+``dout[k]``. Every asynchronous reset follows the ``rst_n`` pad, which must be
+held high in test mode, through shift and capture, and ``spi_cs_n`` resets
+nothing. Inputs may change from 0 to 10 ns after a rising edge at the ``clk``
+pad and are sampled at the next one. Outputs change after a rising edge
+and are valid from 10 ns before the next one. The other outputs
 are not specified in test mode.
 
 

@@ -550,8 +550,9 @@ Chain       Scan input          Scan output
 4 to 7      ``hit_in[k + 20]``  ``dout[k]``
 =========== =================== ===========
 
-Chain k enters on the core side of its ``hit_in`` pad, ahead of the sampler,
-and leaves on ``dout[k]`` through a test multiplexer in the readout port. The
+Chain k enters on the core side of its ``hit_in`` pad, after the input's
+delay chain and ahead of the sampler, and leaves on ``dout[k]`` through a test
+multiplexer in the readout port. The
 SRAM macros are not on the chains. They are tested by the BIST.
 
 The rules below keep the shift reliable.
@@ -570,7 +571,16 @@ The rules below keep the shift reliable.
   test clock multiplexer ``u_spi_clk_mux``, so its flops shift with the rest.
 
 Capture at the test clock is timed in the ``shift`` mode with ``scan_en``
-left free. A netlist simulation flushes every chain with ``rst_n`` held high.
+left free and ``rst_n`` held high. A netlist simulation flushes every chain
+with ``rst_n`` held high.
+
+The tester's input budgets count from the ``clk`` pad with a minimum of 0 ns,
+while the clock tree reaches the flops 2.3 to 2.8 ns after the pad at the slow
+corner. Every input that a flop samples in test mode (``scan_en``,
+``fc_bcr``, ``fc_cal``, ``spi_mosi`` and every ``hit_in``) therefore passes
+five ``sg13g2_dlygate4sd3_1`` delay cells right behind its pad, about 4.5 ns
+at the slow corner and 1.5 ns at the fast one. ``rst_n`` needs none, because
+it is held high in test mode.
 
 
 11. Clocks and modes
@@ -595,8 +605,9 @@ No logic is clocked by ``dout_clk``. It is generated on its output port from
 the toggle register, and the output data is timed against it at the pins.
 Every crossing between ``clk`` and ``spi_sclk`` and every asynchronous input
 keeps a bound (set_max_delay with the clock latency ignored, and no hold
-check). The longest such bound is 7.102 ns, and the hit inputs are bounded
-to their first sampler flop at about 2 ns, equal across the channels.
+check). The longest such bound is 7.102 ns. The hit inputs are bounded to their
+first sampler flop at 6 ns, through the same delay chain on every channel
+(section 10).
 
 11.2 Modes
 ----------
@@ -607,7 +618,7 @@ The modes are held by the case analysis in the table below.
 Mode       Held by case analysis                                   Timed at
 ========== ======================================================= =========================
 func       ``test_mode`` = 0, ``scan_en`` = 0, BIST enables 0      140.8 MHz, SPI 10 MHz
-shift      ``test_mode`` = 1                                       20 MHz on ``clk``
+shift      ``test_mode`` = 1, ``rst_n`` = 1                        20 MHz on ``clk``
 mbist      ``test_mode`` = 0, ``scan_en`` = 0, BIST enables 1      140.8 MHz, SPI 10 MHz
 ========== ======================================================= =========================
 
@@ -667,9 +678,11 @@ the SRAM and are checked on the routed layout.
      - One cycle.
      - Prefix count of the set bits.
    * - Hit pad to first sampler flop
-     - About 2 ns by set_max_delay, equal across the channels. The spread
-       between channels adds directly to the slot-boundary error.
-     - Samplers at the pads.
+     - At most 6 ns by set_max_delay, through five delay cells on every
+       channel. The spread between channels adds directly to the
+       slot-boundary error. The ``shift`` mode's hold check bounds the same
+       paths from below.
+     - Samplers at the pads, the same chain on every channel.
    * - ``dout``, ``dout_frame`` against ``dout_clk`` at the pads, 10 pF
      - ±1.5 ns, which leaves 7.102 − 1.5 = 5.60 ns of setup and of hold at
        the receiver's falling edge, less the duty-cycle distortion of the
@@ -842,6 +855,13 @@ The falling-edge sampler flops of both strips are on their own, shorter
 branches (section 11.3). Clock
 buffers spread to relieve hot spots over the array must still meet the
 insertion delay and skew limits.
+
+The synchronized reset and ``scan_en`` have buffer trees of their own, built
+by location and kept from timing repair. Each leaf buffer drives up to eight
+flops within 80 um, and each level above it up to eight buffers. The
+synchronized reset must reach every flop within one clock period of its
+release, less the recovery time, so its tree uses ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` above them.
 
 
 16. Power

@@ -43,6 +43,9 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 27   GDS, scan                   +0.026       0.0          -2.568      4,304     0      2,211,135
 28   GDS, scan                   -0.529       -8.15        -2.574      3,912     0      2,210,973
 29   GDS, scan                   +0.026       0.0          -2.568      4,304     0      2,211,135
+30   GDS, last repair            +0.237       0.0          +0.029      4,138     0      not kept
+31   GDS, last repair            +0.116       0.0          +0.053      1,270     0      2,220,216
+32   global route, experiment    n/a          n/a          n/a         1,678     n/a    n/a
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -57,8 +60,15 @@ placement parasitics. Those of runs 22 to 29 are the sign-off command's on
 the routed DEF, setup at the slow corner in ``func`` and ``mbist`` and hold
 over all modes and corners. The hold misses of runs 27 to 29 are the
 ``shift`` mode's, and run 29 holds +0.050 ns in the other two. Run 29 is
-the current routed layout. Their overflow is what global routing
-left before the detailed router cleared it.
+the routed layout of the second whole sign-off run. Their overflow is what
+global routing left before the detailed router cleared it.
+
+Runs 30 and 31 went from synthesis to GDS with the delay chains behind the
+tester's inputs and the last repair on sign-off's parasitics, and run 31 with
+the planned reset tree as well. Their figures are the sign-off command's
+after the last repair, over all modes and corners. Run 31 is the current
+layout. Run 32 ran global routing alone on run 30's clock tree database,
+with routing allowed over the keep-out on the upper metals.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -77,5 +87,12 @@ against the core of 3.928 mm2.
   layout.
 * ``20_clock_tree_routing.rst``: runs 20 to 29, the planned clock tree,
   routing, the repair after routing and the GDS.
+* ``30_shift_hold_eco.rst``: runs 30 to 32, hold in the shift mode, the
+  reset tree, the last repair and routing over the keep-out.
+* ``signoff.rst``: the whole sign-off runs.
+* ``power_ir.rst``: power of the power virus, static IR drop and the grid.
+* ``check_scripts.rst``: the project's own checks, each seen to fail.
+* ``netlist_simulations.rst``: the netlist X, MBIST and scan simulations.
+* ``mutants.rst``: the mutants that survive the testbench.
 * ``delay_depth.rst``: the cell count at each delay depth at first
   synthesis.

@@ -184,12 +184,35 @@ The sign-off checks cannot run on the placed layout. Run
 ``signoff_placed`` stopped in both with "extraction found no routed net",
 so the new grid's figures in section 2 come from the routing of run 22.
 
-6. Not checked
+6. Routed layouts with the new grid
+-----------------------------------
+
+The whole sign-off runs on layout runs 29 and 31 routed the new grid
+(``runs/signoff.rst``). The table gives their figures.
+
+=============================  ==============  ==============
+Figure                         Run 29          Run 31
+=============================  ==============  ==============
+Power of the workload          252.98 mW       252.98 mW
+Of which pads                  44.21 mW        44.18 mW
+Of which macros                101.04 mW       101.04 mW
+Of which the clock             26.90 mW        26.99 mW
+Static IR drop, VDD            0.61%           0.61% (7.31 mV)
+Static IR drop, VSS            0.66%           0.67% (8.00 mV)
+=============================  ==============  ==============
+
+Run 31's figures come from run ``full3``. Its worst drop on both rails sits
+on the clock rib of the third west channel, about (1,035, 1,553) um, and
+``doc/images/ir_map.png`` is drawn from that run's ``ir`` check at the same
+27 mV scale as the maps above. The reset and scan enable trees, the hold
+chains and the last repair of run 31 left the total within 0.01 mW of run
+29's.
+
+7. Not checked
 --------------
 
-* The new grid has not been routed. Its figures rest on the routing of
-  run 22 with the supply wires replaced, which may short to the wider
-  straps, and the router must run again on the new floorplan.
+* The figures in sections 2 to 5 rest on the routing of run 22 with the
+  supply wires replaced. The routed layouts of section 6 confirm them.
 * The sign-off command's extraction stops on the routed DEF of run 22 with
   ODB-0420, on the router's stubs between each bond pad and its pad cell.
   All runs here read a copy with the wires of the 76 port nets removed

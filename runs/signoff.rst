@@ -6,7 +6,8 @@ Whole sign-off runs
 ===================
 
 The sign-off command was run in full, in all three modes and at all three
-corners, on two routed layouts, each from a snapshot of its DEF, GDS and
+corners, on three routed layouts. The first two runs judged two layouts, each
+from a snapshot of its DEF, GDS and
 synthesized netlist (``build/snap_full1``, ``build/snap_full2``) with the
 project's configuration pointed at the snapshot and the kit's extra DRC
 rules left out (``[decks] extra_rules = false``, as the command allows over
@@ -101,9 +102,9 @@ record        error, no recorded row      error, no recorded row
   delay to the clk pad, so the tree's 2.7 ns insertion now falls inside the
   hold check of every input path, the scan inputs and ``scan_en`` among them,
   and inside the removal check of ``rst_n``. The flow repairs hold in
-  ``func`` alone. This needs hold repair in the shift mode, ``rst_n`` held by
-  case analysis in shift, and a hold exception for the asynchronous inputs'
-  synchronizer stages; it stays open.
+  ``func`` alone. Layout runs 30 and 31 closed it with delay chains behind
+  the tester's inputs and ``rst_n`` held by case analysis in shift, with no
+  hold exception (section 4 and ``runs/30_shift_hold_eco.rst``).
 * IR drop. The first grid fed VDD mostly from one pad (``runs/power_ir.rst``);
   the rebuilt grid passes in ``full2``.
 * Clock fanout and structure. The tree of run 24 had two trunk buffers with
@@ -112,12 +113,87 @@ record        error, no recorded row      error, no recorded row
   on TopMetal2 in the kit's pad ring. No signal or clock wire is on
   TopMetal2 (the floorplan check's TopMetal2 item on the routed DEF), so the
   item is listed as a fault of the check.
-* DRC. The GDS has no metal or active fill yet, so the kit's density rules
-  fail; every other rule passes.
-* Record. No run has been recorded with ``--record``, which waits for a
-  layout without open items.
+* DRC. The GDS had no metal or active fill, so the kit's density rules
+  failed; every other rule passed. The fill came with layout run 31
+  (section 4).
+* Record. No run was recorded with ``--record`` until ``full3``
+  (section 4).
 
 ``full2`` ends with 25 checks passed, mutants open, and routing, drc,
 slack and record failed (setup +0.026 ns, hold -2.568 ns in shift, power
 252.98 mW, cell area 959,670 um2 without fill and macros, signal wire
 length 6.53 m).
+
+
+4. Runs on layout run 31
+------------------------
+
+Runs ``full3`` and ``full4`` judged the routed and filled layout of run 31
+(``runs/30_shift_hold_eco.rst``) straight from the build, with the committed
+configuration, which now leaves the kit's extra rules out itself and reads
+the layout of the last repair:
+
+::
+
+    signoff run signoff/rishikesh_sync.toml --record --out build/signoff/full4 -j 12
+
+``full3`` ran on the flow of commit 98e8e32, ``full4`` on commit 472d1b5,
+whose only changes are the Metal5 fill over the SRAMs and the configuration's
+shift-mode reset crossing. The table gives each check's verdict where it
+differs from ``full2`` or changed between the two.
+
+============  ==========================  ==========================
+Check         ``full3`` (run 31)          ``full4`` (run 31)
+============  ==========================  ==========================
+crossings     fail, a stale entry         pass
+routing       open, port nets             open, port nets
+power         pass, 253.0 mW              pass, 253.0 mW
+ir            pass, 0.61% VDD, 0.67% VSS  pass, 0.61% VDD, 0.67% VSS
+drc           fail, one Metal5 window     pass
+lvs           pass                        pass
+slack         pass, +0.116 ns, +0.053 ns  pass, +0.116 ns, +0.053 ns
+record        written                     written
+============  ==========================  ==========================
+
+``full3``, the items that failed:
+
+::
+
+    fail other/rst_n#2: rst_n: matches no crossing that an earlier entry has not taken
+    fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 800.00)
+    fail top_layer: 76 nets above TopMetal1: clk on TopMetal2 at 1361.000 105.000 um
+    fail all: 83.333 % (at least 85), 25 of 30 caught
+
+With ``rst_n`` held by case analysis in ``shift``, the configuration's
+crossing entry for ``rst_n`` in that mode matched nothing, and it was
+removed. The fill left Metal5 at 25% or a little more in the windows over
+the east macro column, where the SRAMs took no fill; they draw no Metal5, so
+the fill script now covers them on Metal5, clear of the grid's stripes.
+
+``full4`` ends in SIGNOFF OPEN, with 27 checks passed and the two open
+items of ``signoff/pending``:
+
+::
+
+    PASS  slack        57 of 57 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: not counted: 1034 markers inside black boxes, where a bond pad meets its I/O cell
+    PASS  lvs          24 of 24 items passed
+            compared 164174 instances, 43604 nets and 80 ports
+    OPEN  mutants      all: 83.333 % (at least 85), 25 of 30 caught
+    OPEN  routing      top_layer: 76 nets above TopMetal1: clk on TopMetal2 at 1361.000 105.000 um
+    SIGNOFF OPEN rishikesh_sync (not signed off): 27 passed; open: mutants, routing
+
+Its figures are in ``runs/signoff.csv``: setup +0.116 ns, hold +0.053 ns,
+power 252.98 mW, cell area 968,750 um2 without fill and macros, signal wire
+length 5.53 m, no DRC marker and no router violation. The ``record`` check
+wrote them and compared nothing, as on every run with ``--record``; a later
+run compares its figures with them. The ``rtl`` check's note says that 48 of
+33,240 compare points rest on 20,000 random cycles rather than a proof
+(``u_zs.entry_count`` and ``u_zs.entry_left``).
+
+The kit's extra DRC rules were not run, and the parasitics of the sign-off
+timing leave the fill out, so the fill's coupling capacitance is not in the
+slack figures. The fill script's own look at fill width, spacing among the
+fill shapes and the 5 um size limit found no fault.
