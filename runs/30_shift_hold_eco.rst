@@ -92,7 +92,7 @@ last repair.
 Pass   Change                                             Result
 =====  =================================================  =================================================
 a      chains join the guide of the pad's first load      stopped: that load was the inverter in the east
-b      chains and pad buffers join the samplers' guide    setup -0.398 ns; slew 2.73 ns at 9 scan enables
+b      chains and pad buffers join the samplers' guide    setup -0.398 ns; slew 2.73 ns at 9 pins
 c      scan enable leaf groups within 80 um               recovery -0.188 ns at 514 reset pins
 d      planned reset tree, built after the scan stitch    stopped at the tree stage, -1.91 ns on the reset
 e      reset tree built on the final global placement     slew 3.00 ns at 8 scan enables

@@ -193,6 +193,21 @@ run compares its figures with them. The ``rtl`` check's note says that 48 of
 33,240 compare points rest on 20,000 random cycles rather than a proof
 (``u_zs.entry_count`` and ``u_zs.entry_left``).
 
+Run ``full5`` repeated ``full4`` without ``--record`` on the same build and
+configuration (commit 0657433). It ends in SIGNOFF OPEN with 28 checks
+passed, the same two open items, and ``record`` passed, its 21 figures
+within 2% of ``runs/signoff.csv``:
+
+::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants, routing
+
+The kit's antenna deck was also run by hand on the filled GDS of run 31, in
+a copy that gives no net credit for a diode, so that a driver joined only
+through a higher metal cannot hide a gate's ratio. It took 31 minutes and
+reported no marker in any of its 31 rule categories.
+
 The kit's extra DRC rules were not run, and the parasitics of the sign-off
 timing leave the fill out, so the fill's coupling capacitance is not in the
 slack figures. The fill script's own look at fill width, spacing among the
