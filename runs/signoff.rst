@@ -204,8 +204,8 @@ within 2% of ``runs/signoff.csv``:
     SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants, routing
 
 The kit's antenna deck was also run by hand on the filled GDS of run 31, in
-a copy that gives no net credit for a diode, so that a driver joined only
-through a higher metal cannot hide a gate's ratio. It took 31 minutes and
+a copy that counts a diode only where it is joined to the gate up to the
+metal being checked, rather than anywhere on the finished net. It took 31 minutes and
 reported no marker in any of its 31 rule categories.
 
 The kit's extra DRC rules were not run, and the parasitics of the sign-off
