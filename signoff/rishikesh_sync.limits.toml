@@ -18,7 +18,7 @@ name = "fast_1p32V_m40C"
 ir_drop_pct = 1.6
 
 [routing]
-top_layer        = "TopMetal1"     # TopMetal2 carries only the power grid and pad ring
+top_layer        = "TopMetal2"     # the chip's layers end at TopMetal2, where every port's bond pad has its pin
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -102,3 +102,10 @@ min    = 3.0
 [[goal]]
 figure = "bench_workload_cycles"
 min    = 20000
+
+# Outline, fixed at RTL freeze: square and pad-limited, since the ring of 26
+# pads a side (2,723 um with the I/O fillers the supply pads need) exceeds the
+# 2,656 um die of a core at 52% starting utilization. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max    = 7414729                   # 2,723 um x 2,723 um
