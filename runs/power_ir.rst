@@ -231,3 +231,176 @@ chains and the last repair of run 31 left the total within 0.01 mW of run
   north VDD pad carried 1.7 mA/um. Vias were not checked against their
   per-cut limits.
 * Dynamic drop, decoupling and the slow corner's leakage were not analysed.
+
+8. Power virus figures of run full5
+-----------------------------------
+
+The whole sign-off run ``full5`` on layout run 31 is the source of every
+figure in this section. It will be taken again when the sign-off runs on the
+final layout. ``scripts/ir_report.py`` reads the power check's per-instance
+power, the ``ir`` check's voltage and current files and logs, and the final
+DEF, here the frozen copy of run 31 in ``build/ref31``::
+
+    python3 scripts/ir_report.py build/signoff/full5 build/ref31/6_final.def \
+      --png doc/images/ir_map.png --full-scale 27
+
+The script stops with exit status 2 when an input file, a report section or
+a DEF section is missing, when a line does not parse, or when the DEF is not
+the layout whose hash the run recorded. It also stops when the core groups'
+power differs from the ``ir`` check's by more than 0.6%, when its worst drop
+differs from the check's log by as much, when the pad currents miss the
+core's current by more than 1%, or when a clock net has not exactly one
+driver. It exits with 1 when a drop at 1.25 times the power exceeds 2%.
+
+The table gives the power of the workload by group, from run ``full5``. The
+SRAMs are told apart by their cell master, and the histogram macros from the
+derandomizer by their instance names (``g_hist[N]``). The pads are the pad
+ring's masters: pad cells, corners, pad fillers and bond pads. The clock tree
+is every cell that drives a net marked ``USE CLOCK`` in the DEF, which gives
+one buffer, inverter, clock gate or multiplexer for each of the 2,599 clock
+nets. The registers are the flip-flops and latches by master, and the other
+cells include 121,197 fill cells without power. The SRAM, clock and pad groups
+equal the power check's own macro, clock and pad figures to 0.01 mW, and the
+two logic groups equal its sequential and combinational figures.
+
+==========================================  =========  ==========  ======
+Group (run ``full5``)                       Cells      mW          Share
+==========================================  =========  ==========  ======
+SRAMs, 12 histogram macros                  12         100.41      39.7%
+SRAM, derandomizer                          1          0.63        0.3%
+Logic, registers                            9,830      74.49       29.4%
+Logic, other cells                          151,422    6.29        2.5%
+Clock tree                                  2,599      26.99       10.7%
+Pads (not on the core rails)                310        44.18       17.5%
+Total                                       164,174    252.98
+Core rails, without the pads                           208.80
+==========================================  =========  ==========  ======
+
+The core draws 174.0 mA per rail at 1.2 V. The current of each core supply
+pad is the sum of the currents in the grid resistors that cross the edge of
+its pin shape on TopMetal2, where the check feeds the rail, from the ``ir``
+check's current files. Each pin shape is named after the nearest supply pad
+cell of its net. The five pads of each rail add up to the core's current
+within 0.1%, and the script stops beyond 1%.
+
+======================  ======  ==============  =============  ==================
+Pad (run ``full5``)     Side    Bond pad (um)   Current (mA)   At 1.25 times (mA)
+======================  ======  ==============  =============  ==================
+``u_pad_vdd_west``      west    (105, 361)      8.2            10.3
+``u_pad_vdd_south0``    south   (1250, 105)     33.1           41.4
+``u_pad_vdd_south1``    south   (1805, 105)     33.9           42.4
+``u_pad_vdd_east``      east    (2618, 1278)    41.1           51.4
+``u_pad_vdd_north``     north   (1321, 2618)    57.6           72.0
+``u_pad_vss_west``      west    (105, 442)      9.9            12.3
+``u_pad_vss_south0``    south   (917, 105)      30.2           37.7
+``u_pad_vss_south1``    south   (1472, 105)     38.5           48.1
+``u_pad_vss_east``      east    (2618, 1444)    38.6           48.2
+``u_pad_vss_north``     north   (1402, 2618)    56.9           71.1
+======================  ======  ==============  =============  ==================
+
+The north pair carries a third of each rail and would carry 72 mA at 1.25
+times the power, against the 50 mA per pad that the specification plans in
+section 16.1. The west pair carries less than 10 mA (section 7).
+
+Both rails are worst in the third logic channel of the west column, between
+macro rows 5 and 6, on the clock rib that the trunk's level 3 feeds. The
+worst VDD node belongs to a fill cell, so the table also names the worst
+cell that draws current, which is the place the ``ir`` check reports.
+
+====  ================  =======  ==================  =================================================
+Rail  Drop (``full5``)  Share    Place (um)          What lies there
+====  ================  =======  ==================  =================================================
+VDD   7.31 mV           0.609%   (1025.8, 1553.6)    fill cell ``FILLER_312_1362`` beside the clock buffer
+                                                     ``clkbuf_3_2__f_clock_rib_3_w1`` (sg13g2_buf_16),
+                                                     7.31 mV at (1035.1, 1553.1)
+VSS   8.00 mV           0.667%   (1086.6, 1550.2)    clock buffer ``clock_pad_291`` (sg13g2_buf_4) in the
+                                                     delay chain of the rib ``clock_rib_3_w1``
+====  ================  =======  ==================  =================================================
+
+The macro rows are found in the DEF by master and instance name and are
+grouped by their y origin, from the south. The drop of a row is taken over
+the supply nodes of its two macros in the check's voltage files (the macro's
+``VDD!``, ``VDDARRAY!`` or ``VSS!`` node and its Metal1 pin nodes along the
+pin edge). The west macro is the worse one in every row but VSS of row 1.
+
+===  ========================  ======  ==========  =========  ==========  =========
+Row  Macros, west and east     y (um)  VDD worst   VDD mean   VSS worst   VSS mean
+===  ========================  ======  ==========  =========  ==========  =========
+1    ``g_hist[0]``, ``[6]``    522     4.79 mV     4.55 mV    5.51 mV     5.49 mV
+2    ``g_hist[1]``, ``[7]``    779     6.17 mV     5.86 mV    7.05 mV     6.87 mV
+3    ``g_hist[2]``, ``[8]``    937     6.18 mV     5.86 mV    7.02 mV     6.84 mV
+4    ``g_hist[3]``, ``[9]``    1194    6.64 mV     6.26 mV    7.49 mV     7.18 mV
+5    ``g_hist[4]``, ``[10]``   1353    6.62 mV     6.28 mV    7.47 mV     7.16 mV
+6    ``g_hist[5]``, ``[11]``   1610    6.52 mV     6.29 mV    7.41 mV     7.17 mV
+===  ========================  ======  ==========  =========  ==========  =========
+
+The clock root is found from the ``clk`` pad cell (``u_pad_clk.u_cell``).
+The one cell on its output net is the trunk start, ``trunk_clock_buf_0``, and
+the root buffers are the drivers of the nets ``trunk_clock_*``, one trunk
+buffer and a west and an east branch buffer at each of six levels. The pad
+cell's own node drops 0.14 mV on VDD and 0.09 mV on VSS. The table gives the
+drop of each level in run ``full5``, VDD first and VSS second.
+
+=====  ======  ===============  ===============  ===============
+Level  y (um)  Trunk buffer     West branch      East branch
+=====  ======  ===============  ===============  ===============
+0      446     3.63, 4.33 mV    3.48, 4.33 mV    3.40, 3.87 mV
+1      718     5.81, 6.29 mV    4.98, 6.29 mV    4.98, 6.29 mV
+2      1134    7.03, 7.35 mV    6.15, 7.35 mV    6.14, 7.35 mV
+3      1550    7.28, 7.66 mV    6.53, 7.66 mV    6.53, 7.66 mV
+4      1826    6.46, 7.67 mV    6.46, 7.67 mV    6.46, 7.06 mV
+5      2151    5.91, 6.80 mV    5.92, 6.41 mV    5.91, 6.42 mV
+=====  ======  ===============  ===============  ===============
+
+Static drop is linear in the current, so every drop above grows by 1.25 at
+1.25 times the power. The table compares the worst of each rail with the
+specification's budget of 2% (24 mV). The rows' worst becomes 9.36 mV and
+the root buffers' worst 9.59 mV. Each rail then carries 217.5 mA, within the
+250 mA for which the grid is planned.
+
+====  ==================  ========================  =======  ==========
+Rail  Worst (``full5``)   At 1.25 times the power   Share    Budget 2%
+====  ==================  ========================  =======  ==========
+VDD   7.31 mV             9.13 mV                   0.761%   met
+VSS   8.00 mV             10.00 mV                  0.833%   met
+====  ==================  ========================  =======  ==========
+
+``doc/images/ir_map.png`` is now drawn by the command above from run
+``full5``, at the 27 mV scale of ``ir_map_run22.png``, and replaces the
+picture from run ``full3`` named in section 6. The worst node of each rail is
+marked by a white cross and the trunk start by a cyan one. ``make ir-report``
+writes the text report and the map at its own worst, 8.0 mV, into
+``build/ir_report``. That map shows VSS highest along the west core edge and
+both rails lowest at the south and east pads.
+
+The script was seen to fail on bad inputs. A copy of the run with one voltage
+value changed to ``1.19x``, and copies without the ``ir`` check in
+``report.json``, without ``VSS.current.csv``, without the log's worst-drop
+line and with a short line in ``instances.tsv``, each stopped with exit
+status 2, and so did the run given the placed DEF of run 31, for example::
+
+    ir_report.py: error: .../ir/VDD.voltage.csv:5000: unparsed line (could not convert string to float: '1.19x')
+    ir_report.py: error: build/ref31/3_place.def is not the layout of the run (...eco/6_final.def)
+
+A DEF without its ``NETS`` section stopped the same way, and a factor of 5
+gave exit status 1 with both rails over the budget.
+
+The following was not measured or rests on assumptions:
+
+* The pads' own current (44.18 mW in the power check) is left out of the
+  ``ir`` check, so the pad currents above carry the core alone. The bond
+  wires and the package are not in the check, which holds every pin shape
+  at the ideal supply.
+* The current files give magnitudes without a sign. The sum across a pin
+  shape's edge is still the pad's current, because current only leaves a
+  source, and the sums match the core's current.
+* The voltage files list one node for each SRAM supply pin and the macro's
+  Metal1 pin nodes. The row figures come from those nodes, and the drop
+  across a macro along its Metal4 supply pins is not shown.
+* The scaling to 1.25 times the power keeps the workload's current map. A
+  workload that loads the west column or the north strip harder would raise
+  the drop there by more.
+* The clock tree group holds the cells that drive clock nets. The power of
+  the register clock pins stays with the registers, as in the power check.
+* The activity comes from a run without cell delays, so glitch power is not
+  counted. Dynamic drop and decoupling were not analysed.

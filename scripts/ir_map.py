@@ -7,6 +7,7 @@ import argparse
 import csv
 import re
 import struct
+import sys
 import zlib
 from pathlib import Path
 
@@ -48,20 +49,46 @@ GLYPHS = {
 # Inputs
 # ----------------------------------------------------------------------------
 
+class InputError(Exception):
+    pass
+
+
+VOLTAGE_COLUMNS = ("Instance", "Terminal", "Layer", "X location", "Y location", "Voltage")
+
+
 def read_voltages(path):
-    xs, ys, volts = [], [], []
+    """Node names, places and voltages of one rail from the ir check."""
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"{path}: missing")
+    names, xs, ys, volts = [], [], [], []
     with open(path) as stream:
-        for row in csv.DictReader(stream):
-            xs.append(float(row["X location"]))
-            ys.append(float(row["Y location"]))
-            volts.append(float(row["Voltage"]))
-    return np.array(xs), np.array(ys), np.array(volts)
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header is None or tuple(header) != VOLTAGE_COLUMNS:
+            raise InputError(f"{path}: header is not {','.join(VOLTAGE_COLUMNS)}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                if len(row) != len(VOLTAGE_COLUMNS):
+                    raise ValueError(f"{len(row)} fields")
+                x, y, volt = float(row[3]), float(row[4]), float(row[5])
+            except ValueError as error:
+                raise InputError(f"{path}:{number}: unparsed line ({error})") from None
+            names.append(row[0].replace("\\", ""))
+            xs.append(x)
+            ys.append(y)
+            volts.append(volt)
+    if not names:
+        raise InputError(f"{path}: no nodes")
+    return names, np.array(xs), np.array(ys), np.array(volts)
 
 
 def read_floorplan(path):
     """Die size, core origin and SRAM boxes from a DEF, in um."""
     die, core_origin, macros = None, None, []
     scale = 1000.0
+    if not Path(path).is_file():
+        raise InputError(f"{path}: missing")
     with open(path) as stream:
         for line in stream:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -83,6 +110,8 @@ def read_floorplan(path):
                 macros.append((x, y, x + width, y + height))
             elif line.startswith("END COMPONENTS"):
                 break
+    if die is None:
+        raise InputError(f"{path}: no DIEAREA")
     return die, core_origin, macros
 
 
@@ -109,6 +138,14 @@ def text(image, x, y, string, size=2, ink=(255, 255, 255)):
         x += 6 * size
 
 
+def cross(image, x, y, ink, arm=6):
+    height, width, _ = image.shape
+    for step in range(-arm, arm + 1):
+        for column, row in ((x + step, y), (x, y + step)):
+            if 0 <= column < width and 0 <= row < height:
+                image[row, column] = ink
+
+
 def outline(image, box, ink):
     x0, y0, x1, y1 = box
     image[y0, x0:x1 + 1] = ink
@@ -132,7 +169,7 @@ def panel(xs, ys, drops, die, pixel, full_scale):
     return image
 
 
-def write_png(path, image):
+def write_png(path, image, note=""):
     image = np.ascontiguousarray(image.astype(np.uint8))
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -142,8 +179,58 @@ def write_png(path, image):
         return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) +
+    comment = chunk(b"tEXt", b"Comment\x00" + note.encode("latin-1")) if note else b""
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + comment +
                            chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+def draw(rails, png, floorplan=None, pixel=8.0, full_scale=0.0, marks=(), note=""):
+    """Both rails side by side, with marks (x, y, ink) in um on every panel."""
+    die, core_origin, macros = floorplan or (None, None, [])
+    if die is None:
+        die = (max(r[0].max() for r in rails.values()), max(r[1].max() for r in rails.values()))
+    full_scale = full_scale or max(r[2].max() for r in rails.values())
+
+    panels = []
+    for net, (xs, ys, drops) in rails.items():
+        image = panel(xs, ys, drops, die, pixel, full_scale)
+        height = image.shape[0]
+
+        def box(b):
+            return (int(b[0] / pixel), height - 1 - int(b[3] / pixel),
+                    int(b[2] / pixel), height - 1 - int(b[1] / pixel))
+
+        for macro in macros:
+            outline(image, box(macro), (255, 255, 255))
+        if core_origin:
+            keepout = (core_origin[0], core_origin[1],
+                       core_origin[0] + KEEPOUT_SIZE, core_origin[1] + KEEPOUT_SIZE)
+            outline(image, box(keepout), (255, 0, 255))
+
+        # Worst node in white, other marks in their own ink
+        worst = int(np.argmax(drops))
+        points = [(xs[worst], ys[worst], (255, 255, 255))] + list(marks)
+        for x, y, ink in points:
+            cross(image, int(x / pixel), height - 1 - int(y / pixel), ink)
+
+        label = np.zeros((24, image.shape[1], 3))
+        text(label, 4, 5, f"{net} WORST {drops.max():.1f} mV")
+        panels.append(np.vstack([label, image]))
+
+    gap = np.zeros((panels[0].shape[0], 6, 3))
+    picture = np.hstack([panels[0], gap, panels[1]])
+
+    # Scale bar
+    bar = np.zeros((34, picture.shape[1], 3))
+    length = picture.shape[1] - 160
+    bar[4:16, 80:80 + length] = colour(np.linspace(0.0, 1.0, length))[None, :, :]
+    text(bar, 60, 20, "0")
+    text(bar, 80 + length - 60, 20, f"{full_scale:.1f} mV")
+    write_png(png, np.vstack([picture, bar]), note)
 
 
 # ----------------------------------------------------------------------------
@@ -160,47 +247,16 @@ def main():
     parser.add_argument("--full-scale", type=float, default=0.0, help="drop in mV at full red; default the worst")
     options = parser.parse_args()
 
-    rails = {}
-    for net, level in (("VDD", options.supply), ("VSS", 0.0)):
-        xs, ys, volts = read_voltages(Path(options.ir_folder) / f"{net}.voltage.csv")
-        rails[net] = (xs, ys, np.abs(volts - level) * 1e3)
-
-    die, core_origin, macros = (None, None, [])
-    if options.def_file:
-        die, core_origin, macros = read_floorplan(options.def_file)
-    if die is None:
-        die = (max(r[0].max() for r in rails.values()), max(r[1].max() for r in rails.values()))
-    full_scale = options.full_scale or max(r[2].max() for r in rails.values())
-
-    panels = []
-    for net, (xs, ys, drops) in rails.items():
-        image = panel(xs, ys, drops, die, options.pixel, full_scale)
-        height = image.shape[0]
-
-        def box(b):
-            return (int(b[0] / options.pixel), height - 1 - int(b[3] / options.pixel),
-                    int(b[2] / options.pixel), height - 1 - int(b[1] / options.pixel))
-
-        for macro in macros:
-            outline(image, box(macro), (255, 255, 255))
-        if core_origin:
-            keepout = (core_origin[0], core_origin[1],
-                       core_origin[0] + KEEPOUT_SIZE, core_origin[1] + KEEPOUT_SIZE)
-            outline(image, box(keepout), (255, 0, 255))
-        label = np.zeros((24, image.shape[1], 3))
-        text(label, 4, 5, f"{net} WORST {drops.max():.1f} mV")
-        panels.append(np.vstack([label, image]))
-
-    gap = np.zeros((panels[0].shape[0], 6, 3))
-    picture = np.hstack([panels[0], gap, panels[1]])
-
-    # Scale bar
-    bar = np.zeros((34, picture.shape[1], 3))
-    length = picture.shape[1] - 160
-    bar[4:16, 80:80 + length] = colour(np.linspace(0.0, 1.0, length))[None, :, :]
-    text(bar, 60, 20, "0")
-    text(bar, 80 + length - 60, 20, f"{full_scale:.1f} mV")
-    write_png(options.png, np.vstack([picture, bar]))
+    try:
+        rails = {}
+        for net, level in (("VDD", options.supply), ("VSS", 0.0)):
+            _, xs, ys, volts = read_voltages(Path(options.ir_folder) / f"{net}.voltage.csv")
+            rails[net] = (xs, ys, np.abs(volts - level) * 1e3)
+        floorplan = read_floorplan(options.def_file) if options.def_file else None
+    except InputError as error:
+        sys.exit(f"ir_map.py: error: {error}")
+    draw(rails, options.png, floorplan, options.pixel, options.full_scale,
+         note=f"Generated by scripts/ir_map.py from {options.ir_folder}")
 
 
 if __name__ == "__main__":
