@@ -74,3 +74,27 @@ netlist-mbist: $(foreach n,$(NETLIST_SIM_NAMES),$(call netlist_sim_file,$(n)))
 netlist-bad-inputs: $(NETLIST_SIM_SYNTH)
 	$(call netlist_sim,xcheck,synth,bad_xcheck,--expect-failure --no-reset u_readout.clock_toggle)
 	$(call netlist_sim,mbist,synth,bad_mbist,--expect-failure $(NETLIST_SIM_FAULT) +expect_fail=0000)
+
+# ----------------------------------------------------------------------------
+# Final netlist
+# ----------------------------------------------------------------------------
+
+# The netlist after routing and the last repair, with its hold delay cells
+NETLIST_SIM_FINAL_LAYOUT ?= $(NETLIST_SIM_ROOT)/build/flow/results/ihp-sg13g2/rishikesh_sync/eco
+NETLIST_SIM_FINAL        := $(NETLIST_SIM_FINAL_LAYOUT)/6_final.v
+
+# Arguments: check, run name, further options and plusargs.
+netlist_sim_final = $(NETLIST_SIM_RUN) $(1) $(NETLIST_SIM_FINAL) \
+  --name $(2) --work $(NETLIST_SIM_DIR)/final --simulator '$(NETLIST_SIM_CMD)' $(3)
+
+.PHONY: netlist-xcheck-final netlist-mbist-final
+
+netlist-xcheck-final:
+	test -f $(NETLIST_SIM_FINAL)
+	$(call netlist_sim_final,xcheck,xcheck)
+
+netlist-mbist-final:
+	test -f $(NETLIST_SIM_FINAL)
+	$(call netlist_sim_final,mbist,mbist_clean)
+	$(call netlist_sim_final,mbist,mbist_fault,$(NETLIST_SIM_FAULT) +expect_fail=0020)
+	$(call netlist_sim_final,mbist,mbist_fault_derand,$(NETLIST_SIM_FAULT_DERAND) +expect_fail=1000)

@@ -80,8 +80,11 @@ layout-finish:
 	$(FLOW_MAKE) do-finish do-gds
 
 # The last repair starts from the routed layout and sign-off's timing run of
-# it (ECO_SIGNOFF), and finishes in a flow variant of its own.
+# it (ECO_SIGNOFF), with the slow corner's wires extracted with the metal
+# fill where ECO_FILL names that run, and finishes in a flow variant of its
+# own.
 ECO_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/pre_eco
+ECO_FILL    ?=
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rishikesh_sync/eco
 
 layout-eco:
@@ -89,6 +92,7 @@ layout-eco:
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SIGNOFF=$(abspath $(ECO_SIGNOFF)) \
+	  ECO_FILL_PARASITICS=$(if $(ECO_FILL),$(abspath $(ECO_FILL))) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
@@ -109,6 +113,23 @@ scan-shift:
 	  --results $(FLOW_RESULTS) --work $(SCAN_DIR) \
 	  --writer "$(LAYOUT_TOOL) -exit -no_init -threads 4" \
 	  --simulator "$(SIM_TOOL) sim -nospecify --threads 4 --top scan_shift_tb -f"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation of the final netlist
+# ----------------------------------------------------------------------------
+
+# The chain report and order come from placement, where the chains are
+# stitched. Later stages keep the flops and their order.
+SCAN_FINAL_LAYOUT ?= $(ECO_RESULTS)
+SCAN_FINAL_CHAINS ?= $(FLOW_RESULTS)
+SCAN_FINAL_DIR    ?= $(PROJECT_ROOT)/build/scan/sim_final
+
+.PHONY: scan-shift-final
+scan-shift-final:
+	test -f $(SCAN_FINAL_LAYOUT)/6_final.v
+	python3 $(PROJECT_ROOT)/scripts/scan_shift_test.py \
+	  --results $(SCAN_FINAL_CHAINS) --netlist $(SCAN_FINAL_LAYOUT)/6_final.v --work $(SCAN_FINAL_DIR) \
+	  --simulator "$(SIM_TOOL) sim -nospecify --threads 2 --top scan_shift_tb -f"
 
 # ----------------------------------------------------------------------------
 # Presence of the team's tools
