@@ -156,9 +156,73 @@ The MBIST bench refused the fail bit that the collar set.
 --------------
 
 The runs have no delays and no timing checks, so they say nothing of timing,
-glitches or races between the clock domains. No routed netlist exists yet.
+glitches or races between the clock domains. The routed netlist is
+covered in section 8.
 The X check judges the pins only, with no hits and no fast commands, and a
 flop that stays X inside without reaching a pin is not found. Test mode, a
 reset during the BIST and hit traffic after ``RUN`` were not simulated. The
 stuck bits were forced at the macros' pins, so faults inside the array and
 the kit model's behaviour on port collisions were not exercised.
+
+8. Final netlist
+----------------
+
+The same benches and the scan shift bench were run on the netlist after
+routing and the last repair (``6_final.v`` of layout run 31, kept in
+``build/ref31``). It holds 42,742 instances, among them the clock tree and
+1,774 hold delay cells (``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``).
+A delay cell drives the scan input of 108 flops directly. The runs were started
+by the commands below, each with the layout folder as a variable, whose
+default is the last repair's results folder.
+
+.. code-block:: text
+
+   make netlist-xcheck-final netlist-mbist-final NETLIST_SIM_FINAL_LAYOUT=build/ref31
+   make scan-shift-final SCAN_FINAL_LAYOUT=build/ref31 SCAN_FINAL_CHAINS=build/ref31
+
+``scan-shift-final`` takes the chain report and order from
+``SCAN_FINAL_CHAINS``, by default the placement results, where the chains
+are stitched. The outputs of these runs went to ``build/h_views/``.
+
+Every run passed, as the table below shows. Times are wall-clock seconds
+with two threads.
+
+==========================  ==============================  ==============  ========
+Run                         Fault                           Result read     Time (s)
+==========================  ==============================  ==============  ========
+``xcheck``                  none                            n/a             3.7
+``mbist_clean``             none                            0x0001_0000     7.9
+``mbist_fault``             engine 5, ``B_DOUT[17]`` at 1   0x0001_0020     8.2
+``mbist_fault_derand``      macro 12, ``A_DOUT[17]`` at 0   0x0001_1000     8.3
+scan shift and capture      none                            8 chains        28
+==========================  ==============================  ==============  ========
+
+The X check ended with the same lines as on the synthesized and placed
+netlists in section 5. ``STATUS`` read 0x0000_2800 after the clean BIST and
+0x0000_3800 after each fault run. The scan run flushed all eight chains
+(1,227 or 1,228 flops each) with no mismatch and met all 100 capture rules.
+
+.. code-block:: text
+
+   FLUSH done after 1356 shift cycles at 6781500
+   CAPTURE 100 of 100 rules met
+   CHAIN 4 length 1228 checked 1398 mismatches 0
+   SCAN SHIFT PASS
+
+Each bench was run once more on a bad input, and failed. The table below
+gives the two runs.
+
+=================  ==========================================  ===============================
+Check              Bad input                                   Result
+=================  ==========================================  ===============================
+``mbist``          engine 5's ``B_DOUT[17]`` held at 1, with   FAIL, 2 errors, exit 1
+                   no fail bit expected
+scan shift         copy of the final netlist with the scan     FAIL, chain 5 with 671
+                   input of chain 5's flop 600 tied to 0       mismatches, 97 of 100 capture
+                                                               rules, exit 1
+=================  ==========================================  ===============================
+
+The zero-delay runs check connectivity and function only. A hold delay cell
+in a scan path is a plain buffer here, so these runs say nothing of the
+hold margin that the cells were inserted for, which the sign-off timing
+covers.
