@@ -67,7 +67,8 @@
       "+test=mbist",
       "+test=hist_clear",
       "+test=reset_clock_stop",
-      "+test=mbist_fault"
+      "+test=mbist_fault",
+      "+test=reset_state"
     ]
   },
   "spec": "doc/specification.rst",

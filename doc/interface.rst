@@ -289,9 +289,11 @@ apart.
 6. Register map
 ===============
 
-Registers are 32 bits wide at 7-bit addresses. Unmapped addresses read 0 and
-ignore writes, and reserved bits read 0. No read has a side effect. The table
-below lists the registers with their reset values.
+Registers are 32 bits wide at 7-bit addresses. The table below lists every
+register with its access and reset value. Reserved bits read 0 and ignore
+writes. Addresses 0x11 to 0x3F and 0x70 to 0x7F are unmapped, and they read
+0 and ignore writes. A write to a read-only register is ignored, and no read
+has a side effect.
 
 .. list-table::
    :header-rows: 1
@@ -301,97 +303,141 @@ below lists the registers with their reset values.
      - Name
      - Access
      - Reset
-     - Function
+     - Fields
    * - 0x00
      - ``ID``
      - RO
      - 0x5253_0001
-     - Chip identity.
+     - 31:0 chip identity.
    * - 0x01
      - ``CONTROL``
      - RW
      - 0x0000_0000
-     - Bit 0 ``RUN`` enables histogram counting.
+     - 0 ``RUN``, histogram counting.
    * - 0x02
      - ``STATUS``
      - R/W1C
      - 0x0000_2000
-     - Sticky event flags and state bits (section 7.1).
+     - 5:0 sticky flags, 13:8 state (section 7.1).
    * - 0x03
      - ``BCR_VALUE``
      - RW
      - 0x0000_0000
-     - Bits 9:0, the crossing number loaded by ``fc_bcr``.
+     - 9:0 crossing number loaded by ``fc_bcr``.
    * - 0x04
      - ``CROSSING``
      - RO
-     - live
-     - Current crossing number, offset and phase (section 7.2).
+     - 0x0000_0000, then live
+     - 9:0 N, 18:16 O, 25:24 phase (section 7.2).
    * - 0x05
      - ``HIST_ADDR``
      - RW
      - 0x0000_0000
-     - Engine and bin. A write starts a readback (section 7.3).
+     - 11:8 engine, 7:0 bin (section 7.3).
    * - 0x06
      - ``HIST_DATA``
      - RW
      - 0x0000_0000
-     - Last readback or preset value. A write presets a bin.
+     - 31:0 last readback or preset value.
    * - 0x07
      - ``HIST_CLEAR``
      - WO
      - reads 0
-     - A write with bit 0 set clears every bin.
+     - 0 clear every bin.
    * - 0x08
      - ``MBIST_CONTROL``
      - WO
      - reads 0
-     - A write with bit 0 set starts the memory BIST.
+     - 0 start the memory BIST.
    * - 0x09
      - ``MBIST_RESULT``
      - RO
      - 0x0000_0000
-     - BIST results (section 7.4).
+     - 12:0 fail bits, 16 done, 17 busy (section 7.4).
    * - 0x0A
      - ``ZS_DROP_COUNT``
      - RW
      - 0x0000_0000
-     - Crossings dropped at the record queue.
+     - 31:0 crossings dropped at the record queue.
    * - 0x0B
      - ``TRUNC_COUNT``
      - RW
      - 0x0000_0000
-     - Frames truncated at the derandomizer.
+     - 31:0 frames truncated at the derandomizer.
    * - 0x0C
      - ``DROP_COUNT``
      - RW
      - 0x0000_0000
-     - Frames dropped at the derandomizer, during MBIST included.
+     - 31:0 frames dropped at the derandomizer, during MBIST included.
    * - 0x0D
      - ``SNAPSHOT``
      - WO
      - reads 0
-     - Any write copies the three live performance counters.
+     - None. Any write copies the live performance counters.
    * - 0x0E
      - ``PERF_CYCLES``
      - RO
      - 0x0000_0000
-     - Snapshot of the cycle counter (section 7.5).
+     - 31:0 snapshot of the cycle counter (section 7.5).
    * - 0x0F
      - ``PERF_UPDATES``
      - RO
      - 0x0000_0000
-     - Snapshot of the bin-update counter.
+     - 31:0 snapshot of the bin-update counter.
    * - 0x10
      - ``PERF_HITS``
      - RO
      - 0x0000_0000
-     - Snapshot of the packer hit counter.
+     - 31:0 snapshot of the packer hit counter.
    * - 0x40 + c
      - ``CHANNEL[c]``
      - RW
      - 0x0000_0100
-     - Tap and enable of channel c, c = 0 to 47 (section 7.6).
+     - 6:0 tap, 8 enable of channel c, c = 0 to 47 (section 7.6).
+
+A read returns the register as it stands in the cycle in which the read
+samples it, within 6 ``clk`` cycles after rising edge 8 of the transfer. A
+write takes effect within 6 ``clk`` cycles after rising edge 40, and its
+effects are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Effect of a write
+   * - ``CONTROL``
+     - Bit 0 is stored as ``RUN``, unless a write of 1 is refused while
+       MBIST is busy (section 8.1). A rise of ``RUN`` from 0 to 1 clears the
+       live performance counters. A write of 1 while ``RUN`` is 1 leaves them
+       counting.
+   * - ``STATUS``
+     - Each of bits 5:0 written 1 is cleared. Bits written 0 and bits 13:8
+       are left.
+   * - ``BCR_VALUE``
+     - Bits 9:0 are stored. They act at the next ``fc_bcr`` (section 3).
+   * - ``HIST_ADDR``
+     - Bits 11:0 are stored and ``HIST_READY`` clears. If accepted, the bin
+       is read back into ``HIST_DATA`` (section 7.3).
+   * - ``HIST_DATA``
+     - ``HIST_READY`` clears. If accepted, the value is written into the bin
+       selected by ``HIST_ADDR`` and stored in ``HIST_DATA``.
+   * - ``HIST_CLEAR``
+     - With bit 0 set, every bin is cleared if accepted. With bit 0 at 0,
+       nothing happens.
+   * - ``MBIST_CONTROL``
+     - With bit 0 set, the BIST starts if accepted. It clears
+       ``MBIST_RESULT`` and ``MBIST_DONE``. With bit 0 at 0, nothing happens.
+   * - ``ZS_DROP_COUNT``, ``TRUNC_COUNT``, ``DROP_COUNT``
+     - The counter clears, whatever the data.
+   * - ``SNAPSHOT``
+     - The three live performance counters are copied into ``PERF_CYCLES``,
+       ``PERF_UPDATES`` and ``PERF_HITS`` in one cycle, whatever the data.
+   * - ``CHANNEL[c]``
+     - Tap and enable are stored. A tap above the largest is stored as the
+       largest (section 7.6).
+   * - Read-only, write-only reads, unmapped
+     - Nothing.
 
 
 7. Register fields
@@ -404,9 +450,9 @@ Bits 0 to 5 are sticky. Each is set by its event and cleared by writing 1 to
 it, and writing 0 leaves it. Bits 8 to 13 are read-only state. The table
 below gives the fields.
 
-===== ================== ======== ===============================================
+===== ================== ======== =====================================================
 Bit   Name               Access   Meaning
-===== ================== ======== ===============================================
+===== ================== ======== =====================================================
 0     ``ZS_DROP``        W1C      a crossing was dropped at the record queue
 1     ``TRUNC``          W1C      a frame was truncated
 2     ``DROP``           W1C      a frame was dropped at the derandomizer
@@ -419,17 +465,20 @@ Bit   Name               Access   Meaning
 11    ``MBIST_DONE``     RO       the last MBIST has finished
 12    ``MBIST_FAIL``     RO       OR of ``MBIST_RESULT`` bits 12:0
 13    ``DRAINED``        RO       ``RUN`` = 0 for 15 cycles, no update or clear in flight
-===== ================== ======== ===============================================
+===== ================== ======== =====================================================
 
-``HIST_READY`` clears at every ``HIST_ADDR`` or ``HIST_DATA`` write, accepted
-or refused, and sets when a readback completes. ``MBIST_DONE`` clears at an
-accepted start and at ``rst_n``. ``DRAINED`` is 1 after reset.
+The flags and the three loss counters record their events whatever ``RUN``
+is. ``HIST_READY`` clears at every ``HIST_ADDR`` or ``HIST_DATA`` write,
+accepted or refused, and sets when a readback completes. ``MBIST_DONE``
+clears at an accepted start and at ``rst_n``. ``DRAINED`` is 1 after reset,
+so ``STATUS`` reads 0x0000_2000.
 
 7.2 CROSSING
 ------------
 
 ``CROSSING`` shows the crossing timer as it stands in the cycle in which the
-read samples it. The table below gives the fields.
+read samples it. It reads 0 in the first cycle after the ``clk`` domain
+leaves reset and counts on from there. The table below gives the fields.
 
 ======== ======= ========================================
 Bits     Name    Meaning
@@ -458,10 +507,10 @@ clears ``HIST_READY``. An accepted write also reads the bin, and within 8
 cycles ``HIST_DATA`` holds the bin and ``HIST_READY`` is 1. A ``HIST_DATA``
 write is a preset. When accepted, it writes its value into the bin selected
 by ``HIST_ADDR``, and ``HIST_DATA`` then reads that value with ``HIST_READY``
-at 0. A ``HIST_CLEAR`` write with bit 0 set clears all 12 × 256
-bins in 256 cycles, with ``CLEAR_BUSY`` at 1 meanwhile. A ``HIST_CLEAR``
-write with bit 0 at 0 does nothing. All three requests are accepted only
-under the conditions of section 8.1.
+at 0. A ``HIST_CLEAR`` write with bit 0 set clears all 12 × 256 bins in 256
+cycles, with ``CLEAR_BUSY`` at 1 meanwhile. ``HIST_DATA`` is kept by a clear
+and by every refused request. All three requests are accepted only under the
+conditions of section 8.1.
 
 7.4 MBIST_CONTROL and MBIST_RESULT
 ----------------------------------
@@ -479,9 +528,11 @@ Bits     Name      Meaning
 17       busy      MBIST runs (``STATUS.MBIST_BUSY``)
 ======== ========= ===========================================================
 
-The fail bits are cleared by an accepted start and are final when done is 1.
-After a passing BIST every bin and every FIFO word is 0. ``MBIST_DONE`` is
-set at most 6,300 cycles (45 us) after the start takes effect.
+The fail bits are cleared by an accepted start and by ``rst_n``. They read 0
+while MBIST runs and take the results when done sets. A read sees busy or
+done set from the accepted start on, never neither. After a passing BIST
+every bin and every FIFO word is 0. ``MBIST_DONE`` is set at most 6,300
+cycles (45 us) after the start takes effect.
 
 7.5 Counters
 ------------
@@ -492,9 +543,11 @@ its data. ``ZS_DROP_COUNT`` counts crossings, and the other two count frames.
 
 Three live performance counters measure throughput. They clear when ``RUN``
 rises from 0 to 1 and count while ``RUN`` is 1, from the cycle of the first
-bin update after ``RUN`` rose, that cycle included. They are 32 bits wide
-and wrap. A write of ``SNAPSHOT`` copies all three in one cycle into the
-registers below, which keep their values until the next snapshot.
+bin update after ``RUN`` rose, that cycle included. When ``RUN`` falls they
+stop and hold, so a snapshot taken afterwards gives the whole window. They
+are 32 bits wide and wrap. A write of ``SNAPSHOT`` copies all three in one
+cycle into the registers below, which keep their values until the next
+snapshot or ``rst_n``.
 
 ================= ===========================================================
 Register          Count in the window
@@ -516,11 +569,13 @@ Bits     Name      Meaning
 8        enable    1: the channel gives hits (reset 1)
 ======== ========= ==========================================================
 
-A tap written above 8 · DELAY_DEPTH − 1 stores 8 · DELAY_DEPTH − 1 (63 at a
-depth of 8), and reads back as stored. Taps and enables are meant to be
-written before data taking. A record registered within DELAY_DEPTH + 2
-crossings after the write takes effect may lose or repeat one hit of the
-channel written, and later records follow the label rule.
+A tap written above 8 · DELAY_DEPTH − 1 stores 8 · DELAY_DEPTH − 1, which is
+79 at the chip's depth of 10, and reads back as stored. Taps and enables are
+meant to be written before data taking. A record registered within
+DELAY_DEPTH + 2 crossings after the write takes effect may lose or repeat one
+hit of the channel written, and later records follow the label rule. A tap
+never brings back samples taken before ``rst_n``, which clears the delay
+lines.
 
 
 8. Refusals and requests that meet
@@ -566,8 +621,12 @@ after the write clearing ``RUN`` finds them drained.
 8.2 Requests that meet
 ----------------------
 
-The table below gives the outcome wherever two requests can meet on one
-address or resource, or states that the order is free.
+The outcomes below rest on the spacing of requests in ``clk`` cycles
+(section 5.2). Where ``clk`` pauses, the host keeps that spacing in cycles
+of ``clk`` as the Rishikesh-SYNC specification, section 11.1, requires. The
+table below gives the outcome wherever a request can meet another request
+or the chip's own activity on one address or resource, or states that the
+order is free.
 
 .. list-table::
    :header-rows: 1
@@ -578,12 +637,17 @@ address or resource, or states that the order is free.
    * - Two SPI requests
      - Never overlap. One transfer runs at a time, and requests are at least
        126 cycles apart (section 5.2).
+   * - A read after a write of the same register
+     - Returns the written value, or what the chip made of it since. The
+       write has taken effect before the read samples.
    * - Counter write and counter event in the same cycle
      - The write wins and clears the counter, and the event is lost.
    * - W1C write and a new event on the same ``STATUS`` bit in the same cycle
      - The bit stays set.
    * - ``SNAPSHOT`` and counting
      - The three copies cover the same cycles, and counting goes on.
+   * - ``CONTROL`` write setting ``RUN`` while ``RUN`` is 1
+     - ``RUN`` stays 1 and the live performance counters go on counting.
    * - Readback, preset or clear and counting
      - Never meet, because each is refused while ``RUN`` = 1 or an update
        is in flight.
@@ -595,8 +659,9 @@ address or resource, or states that the order is free.
        request comes at least 126 cycles later. A read of ``HIST_DATA``
        after an accepted readback always finds ``HIST_READY`` at 1.
    * - A write after ``HIST_CLEAR``
-     - Meets no clear. The clear takes 256 cycles and the next write comes
-       at least 577 cycles later. A read of ``STATUS`` can see
+     - Meets no clear, so a write setting ``RUN`` never starts counting
+       into bins being cleared. The clear takes 256 cycles and the next
+       write comes at least 577 cycles later. A read of ``STATUS`` can see
        ``CLEAR_BUSY`` at 1.
    * - Readback, preset or clear and MBIST
      - Refused while MBIST is busy.
@@ -604,6 +669,12 @@ address or resource, or states that the order is free.
      - A start is refused while ``RUN`` = 1, and a write setting ``RUN`` is
        refused while MBIST is busy. A write clearing ``RUN`` is always
        accepted.
+   * - MBIST start and a clear
+     - The start is refused while the clear is in progress. A clear is
+       refused while MBIST is busy.
+   * - A read of ``STATUS`` or ``MBIST_RESULT`` as MBIST finishes
+     - Busy or done is set, never neither. The fail bits are final once done
+       reads 1.
    * - MBIST start and a frame at the derandomizer
      - A frame whose header comes before the cycle in which the start takes
        effect is completed. A header in that cycle or later is dropped until
@@ -626,6 +697,10 @@ address or resource, or states that the order is free.
        the next transfer works.
    * - ``rst_n`` and a request in flight to the ``clk`` domain
      - Every register takes its reset value, whichever comes first.
+   * - A request issued while ``clk`` pauses
+     - Waits in its handshake and takes effect within 6 cycles once ``clk``
+       runs again. A read needs 6 cycles of ``clk`` between its rising edges
+       8 and 16, and shifts out no valid data otherwise.
 
 
 9. Reset state

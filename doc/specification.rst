@@ -430,10 +430,12 @@ other is in reset.
   It leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises
   (the third with synchronizer variation), and it stays in reset while
   ``clk`` is stopped. Until it leaves reset the samplers give no hit, the
-  fast commands are not seen and the output pads are driven 0. The SPI
-  domain issues no request in this time, because no transfer may start
-  within 100 ns of the release and a request is issued at the 8th rising
-  edge of a transfer at the earliest.
+  fast commands are not seen and the output pads are driven 0. While
+  ``clk`` runs, the SPI domain issues no request in this time, because no
+  transfer may start within 100 ns of the release and a request is issued
+  at the 8th rising edge of a transfer at the earliest. Where ``clk`` pauses
+  after the release, the host issues no request before three rising edges
+  of ``clk`` have passed (section 11.1).
 - The SPI domain is reset and released by ``rst_n`` directly, with no
   ``spi_sclk`` synchronizer. ``rst_n`` sets a void flag that blocks every
   request and holds ``spi_miso`` at 0. The flag clears at the first
@@ -450,8 +452,14 @@ other is in reset.
   read cut after its 8th rising edge is still served in the ``clk`` domain,
   which has no side effect, and its data is not shifted out.
 
+Samples taken before ``rst_n`` are never seen after it, because ``rst_n``
+clears the delay lines. This holds whatever taps are written after the
+release and however few ``clk`` cycles pass before they take effect, so a
+record of the first crossings after ``rst_n`` holds only hits whose leading
+edge came after the release.
+
 The state after ``rst_n`` and the reset value of every register are given in
-the Rishikesh-SYNC interface, section 9.
+the Rishikesh-SYNC interface, sections 6 and 9.
 
 
 9. Memory BIST
@@ -608,6 +616,42 @@ keeps a bound (set_max_delay with the clock latency ignored, and no hold
 check). The longest such bound is 7.102 ns. The hit inputs are bounded to their
 first sampler flop at 6 ns, through the same delay chain on every channel
 (section 10).
+
+``clk`` may pause, during ``rst_n`` (section 8) and outside it, for example
+while a board configures the chip before its clock runs steadily. It may stop
+high or low for any time, as long as no high or low phase is shorter than
+half the period. A pause stops the ``clk`` domain where it stands, and no
+state is lost. The table below gives the consequences of a pause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - During a pause of ``clk``
+   * - Hit inputs, fast commands
+     - Not sampled. Hit labels and fast commands are defined only while
+       ``clk`` runs at its period, because their rules count ``clk``
+       cycles.
+   * - Crossing timer, engines, record queue, FIFO, clear, MBIST
+     - Held. Every latency and duration given in cycles counts only the
+       cycles that ``clk`` runs.
+   * - ``dout``, ``dout_frame``, ``dout_clk``
+     - Held. ``dout_clk`` stops with ``clk``, so no word is sent.
+   * - SPI write
+     - Shifted and issued on ``spi_sclk`` alone. It takes effect within 6
+       cycles once ``clk`` runs again.
+   * - SPI read
+     - Valid only with 6 cycles of ``clk`` between its rising edges 8 and 16
+       of ``spi_sclk``. It is served later without side effect otherwise.
+
+The spacing of SPI requests is given in time in the Rishikesh-SYNC interface,
+section 5.2, and the outcomes of its section 8.2 rest on that spacing counted
+in ``clk`` cycles. Around a pause the host therefore counts cycles of ``clk``
+as well. Each request follows the one before by at least 6 cycles, a readback
+or preset by at least 8, and a clear by at least 256. The first request after
+``rst_n`` follows its release by at least three rising edges of ``clk``, so
+that the ``clk`` domain has left reset.
 
 11.2 Modes
 ----------

@@ -39,6 +39,15 @@ option below:
 * MBIST is done MBIST_OPERATIONS + MBIST_OVERHEAD cycles after the cycle in
   which the FIFO was found empty. Failing macros are given by option and
   leave their contents undefined (None).
+* A cycle is one rising edge of clk. A pause of clk outside rst_n takes no
+  cycle here: all state holds and the pads are not sampled during it, so a
+  case leaves the pause out and places its writes at the cycles that clk
+  does run.
+* An rst_n given by the case acts between two cycles, with clk stopped while
+  it is low. The cycle it names is the first one out of reset. Every register
+  takes its reset value, the delay lines, record queue and FIFO are emptied,
+  and samples taken before the reset are never seen again. Bins are kept,
+  unless a clear, a BIST or a bin update was in progress.
 """
 
 import json
@@ -179,21 +188,25 @@ def channel_set(key):
 # Crossing timeline
 # ============================================================================
 
-def build_timeline(cycles, bcr_detections):
+def build_timeline(cycles, bcr_detections, resets=()):
     """Phase of every cycle and the start cycle of every crossing.
 
-    The phase depends only on reset and the first fc_bcr, so it is fixed
-    before the run and pad stimuli can be placed by crossing and slot.
+    The phase depends only on reset and the first fc_bcr after it, so it is
+    fixed before the run and pad stimuli can be placed by crossing and slot.
     """
-    first = min(bcr_detections) if bcr_detections else None
+    restarts = set(resets) | {0}
+    detections = set(bcr_detections)
     phases = bytearray(cycles)
     starts = []
     phase = 0
+    aligned = False
     for cycle in range(cycles):
-        if cycle == 0:
+        if cycle in restarts:
             phase = 0
-        elif cycle == first:
+            aligned = False
+        elif cycle in detections and not aligned:
             phase = 1
+            aligned = True
         else:
             phase = (phase + 1) % 4
         phases[cycle] = phase
@@ -232,7 +245,9 @@ class Chip:
         # fast commands and timeline
         self.bcr_detections = sorted(a + FC_LATENCY for a in case.get("fc_bcr", []))
         self.cal_detections = sorted(a + FC_LATENCY for a in case.get("fc_cal", []))
-        self.phases, self.starts = build_timeline(self.cycles, self.bcr_detections)
+        self.resets = sorted(int(cycle) for cycle in case.get("resets", []))
+        self.reset_cycle = 0
+        self.phases, self.starts = build_timeline(self.cycles, self.bcr_detections, self.resets)
 
         # pad levels by half cycle
         self.pads = [None] * CHANNELS
@@ -505,8 +520,56 @@ class Chip:
     # Per-cycle steps
     # ------------------------------------------------------------------
 
+    def reset_chip(self, cycle):
+        if self.clearing(cycle) or self.mbist_busy or self.last_update >= cycle:
+            self.bins = [[None] * BINS for _ in range(ENGINES)]
+        self.reset_cycle = cycle
+
+        # registers
+        self.run = 0
+        self.bcr_value = 0
+        self.taps = [0] * CHANNELS
+        self.enables = [1] * CHANNELS
+        self.sticky = 0
+        self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.live_perf = dict.fromkeys(PERF_NAMES, 0)
+        self.perf = dict.fromkeys(PERF_NAMES, 0)
+        self.perf_active = False
+
+        # timebase: the crossing in progress is abandoned
+        self.number = 0
+        self.offset = 0
+        self.crossing += 1
+        self.history[self.crossing] = (0, 0)
+        self.bcr_pending = False
+        self.cal_pending = False
+
+        # delay lines, engines, queue, packer and FIFO
+        self.previous_sample = [0] * CHANNELS
+        self.first_fine = [None] * CHANNELS
+        self.finished = {}
+        self.updates = {}
+        self.last_update = -1
+        self.hist_addr = 0
+        self.hist_data = 0
+        self.hist_ready = 0
+        self.readback_due = None
+        self.clear_end = -1
+        self.queue.clear()
+        self.packer.clear()
+        self.fifo.clear()
+        self.occupancy = 0
+        self.frame_state = {}
+
+        # memory test
+        self.mbist_busy = False
+        self.mbist_done = False
+        self.mbist_result = 0
+        self.mbist_drained_at = None
+        self.mbist_done_at = None
+
     def step_timebase(self, cycle):
-        if cycle > 0 and self.phases[cycle] == 0:
+        if cycle > 0 and cycle != self.reset_cycle and self.phases[cycle] == 0:
             self.finished[self.crossing] = [
                 (channel, fine) for channel, fine in enumerate(self.first_fine) if fine is not None
             ]
@@ -533,7 +596,8 @@ class Chip:
                 continue
             for half in (0, 1):
                 position = 2 * cycle + half - tap
-                sample = levels[position] if levels is not None and position >= 0 else 0
+                seen = levels is not None and position >= 2 * self.reset_cycle
+                sample = levels[position] if seen else 0
                 if sample and not previous and self.first_fine[channel] is None:
                     self.first_fine[channel] = 2 * phase + half
                 previous = sample
@@ -706,9 +770,12 @@ class Chip:
     def run_cycles(self):
         self.bcr_detection_set = set(self.bcr_detections)
         self.cal_detection_set = set(self.cal_detections)
+        reset_set = set(self.resets)
 
         for cycle in range(self.cycles):
             self.cleared_counters = set()
+            if cycle in reset_set and cycle > 0:
+                self.reset_chip(cycle)
 
             # state that settles at the cycle start
             self.step_timebase(cycle)
@@ -804,6 +871,7 @@ case file keys:
   crossing_pulses  {channels: [[crossing, slot, slots], ...]}  crossing counted from reset
   workload         {"kind": "power_virus", "first_crossing": X, "crossings": n}
   fc_bcr, fc_cal   [cycle, ...]  first rising edge at which the pad is high
+  resets           [cycle, ...]  rst_n released so that this is the first cycle out of reset
   spi              [{"cycle": c, "write": name, "data": v} or {"cycle": c, "read": name}]
   options          {"queue_frees_same_cycle": bool, "mbist_faults": [macro, ...]}
 half_cycle is 2 * cycle + 1 for the slot after the falling edge; channels is

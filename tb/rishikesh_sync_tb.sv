@@ -68,14 +68,16 @@ module rishikesh_sync_tb;
     $display("%12.3f ns  %s", $realtime, message);
   endfunction
 
-  // clk stops low while clock_stopped is set and restarts with a rising edge
-  bit clock_stopped = 1'b0;
+  // clk stops low while clock_stopped is set and restarts with a rising
+  // edge; it stops high while clock_held_high is set and restarts falling
+  bit clock_stopped   = 1'b0;
+  bit clock_held_high = 1'b0;
 
   initial begin : clock_source
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      if (clk || !clock_stopped) clk = ~clk;
+      if (clk ? !clock_held_high : !clock_stopped) clk = ~clk;
     end
   end
 
@@ -198,7 +200,8 @@ module rishikesh_sync_tb;
   // Test selection
   // ==========================================================================
   string test_names [] = '{"traffic", "workload", "reset_chip", "reset_spi", "crossing", "histogram",
-                           "derandomizer", "mbist", "hist_clear", "reset_clock_stop", "mbist_fault"};
+                           "derandomizer", "mbist", "hist_clear", "reset_clock_stop", "mbist_fault",
+                           "reset_state"};
   bit    test_selected = 1'b0;
 
   initial begin : main
@@ -277,6 +280,11 @@ module rishikesh_sync_tb;
   initial begin : run_mbist_fault
     wait (test_selected);
     if (test_name == "mbist_fault") begin test_mbist_fault(); end_test(); end
+  end
+
+  initial begin : run_reset_state
+    wait (test_selected);
+    if (test_name == "reset_state") begin test_reset_state(); end_test(); end
   end
 
 endmodule

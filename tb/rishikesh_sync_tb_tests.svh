@@ -156,8 +156,9 @@
     if (updates_value > model_updates)
       fail($sformatf("PERF_UPDATES %0d above the %0d updates of the whole run", updates_value, model_updates));
 
-    check_busiest_bin(48'h0000_0000_000F, "workload bin, engine 0");
-    check_busiest_bin(48'hF000_0000_0000, "workload bin, engine 11");
+    // Every engine updated in four consecutive cycles of every crossing
+    for (int engine = 0; engine < channel_total / 4; engine++)
+      check_busiest_bin(48'hF << (4 * engine), $sformatf("workload bin, engine %0d", engine));
     drain_frames("workload");
     check_frame_counters("workload");
   endtask
@@ -947,4 +948,91 @@
     traffic = TRAFFIC_NONE;
     wait_frames(1200, "traffic after MBIST");
     check_frame_counters("after MBIST");
+  endtask
+
+  // ==========================================================================
+  // Reset state: register reset values, delay lines cleared with clk paused
+  // ==========================================================================
+  function automatic logic [31:0] reset_value(input logic [6:0] address);
+    if (address >= REG_CHANNEL && address < REG_CHANNEL + 7'(CHANNELS)) return 32'h0000_0100;
+    case (address)
+      REG_ID:     return ID_VALUE;
+      REG_STATUS: return 32'h1 << STATUS_DRAINED;
+      default:    return 32'h0;
+    endcase
+  endfunction
+
+  task automatic check_reset_values(input string what);
+    for (int address = 0; address < 128; address++) begin
+      if (address == int'(REG_CROSSING))
+        check_crossing_register($sformatf("CROSSING %s", what));
+      else if (address <= int'(REG_PERF_HITS) || (address >= int'(REG_CHANNEL) && address < int'(REG_CHANNEL) + channel_total))
+        spi_expect(7'(address), reset_value(7'(address)), '1, $sformatf("register 0x%02h %s", address, what));
+    end
+  endtask
+
+  // A given number of rising edges of clk, then clk stops low or high
+  int unsigned paused_edges;
+
+  task automatic clock_edges(input int count, input bit stop_high = 1'b0);
+    clock_stopped   = 1'b0;
+    clock_held_high = 1'b0;
+    repeat (count) @(posedge clk);
+    clock_stopped   = 1'b1;
+    clock_held_high = stop_high;
+    paused_edges += count;
+  endtask
+
+  task automatic test_reset_state();
+    logic [31:0] value;
+    int          tapped [2];
+
+    start_chip();
+    check_reset_values("after rst_n");
+
+    // Every delay line filled with hits behind the largest tap
+    for (int c = 0; c < channel_total; c++) set_channel(c, max_tap, 1'b1);
+    strict_frames     = 1'b0;
+    workload_crossing = 0;
+    traffic           = TRAFFIC_WORKLOAD;
+    wait_crossings(12);
+
+    // rst_n at its minimum length with clk stopped, pads quiet before release
+    traffic = TRAFFIC_NONE;
+    script.delete();
+    @(cycle_done);
+    #(2.0);
+    clock_stopped = 1'b1;
+    #(2.0 * period_ns);
+    hit_in = '0;
+    pulse_reset(RESET_CYCLES * period_ns);
+    paused_edges = 0;
+    #(2.0 * period_ns);
+    strict_frames = 1'b1;
+
+    // clk runs only to leave reset and to take each write
+    clock_edges(3);
+    wait_after_reset();
+    set_run(1'b1);
+    clock_edges(6, 1'b1);
+    tapped[0] = random_range(0, CHANNELS - 1);
+    do tapped[1] = random_range(0, CHANNELS - 1); while (tapped[1] == tapped[0]);
+    foreach (tapped[i]) begin
+      set_channel(tapped[i], random_range(max_tap - 7, max_tap), 1'b1);
+      clock_edges(6);
+    end
+    note($sformatf("clk ran %0d edges from the release of rst_n to the last write", paused_edges));
+
+    // clk free again with no hits: nothing may be counted or sent
+    clock_stopped   = 1'b0;
+    clock_held_high = 1'b0;
+    wait_crossings(2 * DELAY_DEPTH + 6);
+    wait_frames(300, "after rst_n with clk paused");
+    spi_write(REG_SNAPSHOT, 32'h0);
+    spi_read(REG_PERF_UPDATES, value);
+    if (value != 0) fail($sformatf("PERF_UPDATES %0d after rst_n with clk paused, expected no bin update", value));
+    spi_read(REG_PERF_HITS, value);
+    if (value != 0) fail($sformatf("PERF_HITS %0d after rst_n with clk paused, expected no hit", value));
+    set_run(1'b0);
+    check_frame_counters("after rst_n with clk paused");
   endtask

@@ -223,3 +223,100 @@ def test_power_virus_figures():
 
     counted = sum(value for engine in result["histogram"] for value in engine)
     assert counted == sum(record["count"] for record in result["records"] if record["counted"])
+
+
+# ============================================================================
+# Reset and paused clock
+# ============================================================================
+
+RESET_VALUES = {
+    "ID":            0x52530001,
+    "CONTROL":       0x00000000,
+    "STATUS":        0x00002000,
+    "BCR_VALUE":     0x00000000,
+    "HIST_ADDR":     0x00000000,
+    "HIST_DATA":     0x00000000,
+    "HIST_CLEAR":    0x00000000,
+    "MBIST_CONTROL": 0x00000000,
+    "MBIST_RESULT":  0x00000000,
+    "ZS_DROP_COUNT": 0x00000000,
+    "TRUNC_COUNT":   0x00000000,
+    "DROP_COUNT":    0x00000000,
+    "SNAPSHOT":      0x00000000,
+    "PERF_CYCLES":   0x00000000,
+    "PERF_UPDATES":  0x00000000,
+    "PERF_HITS":     0x00000000,
+    "CHANNEL0":      0x00000100,
+    "CHANNEL47":     0x00000100,
+}
+
+
+def test_reset_values():
+    reset = 400
+    case = {
+        "cycles": 420,
+        "delay_depth": 10,
+        "pulses": {"all": [[2 * cycle + 1, 2] for cycle in range(40, 300, 4)]},
+        "spi": [
+            {"cycle": 1, "write": "CHANNEL0", "data": 0x0005},
+            {"cycle": 2, "write": "CHANNEL47", "data": 0x0133},
+            {"cycle": 3, "write": "BCR_VALUE", "data": 0x155},
+            {"cycle": 4, "write": "HIST_CLEAR", "data": 1},
+            {"cycle": 300, "write": "HIST_ADDR", "data": 0x321},
+            {"cycle": 320, "write": "HIST_DATA", "data": 77},
+            {"cycle": 330, "write": "CONTROL", "data": 1},
+            {"cycle": 380, "write": "SNAPSHOT", "data": 0},
+        ],
+        "resets": [reset],
+    }
+    case["spi"] += [{"cycle": reset + 1 + index, "read": name} for index, name in enumerate(RESET_VALUES)]
+    result = model.simulate(case)
+    assert result["counters"] == {"ZS_DROP_COUNT": 0, "TRUNC_COUNT": 0, "DROP_COUNT": 0}
+    after = [read for read in result["reads"] if read["cycle"] > reset]
+    assert {read["name"]: read["value"] for read in after} == RESET_VALUES
+
+
+def test_reset_restarts_timeline():
+    reset = 150
+    case = {
+        "cycles": 200,
+        "fc_bcr": [21],
+        "spi": [{"cycle": 60, "read": "CROSSING"}, {"cycle": reset, "read": "CROSSING"},
+                {"cycle": reset + 5, "read": "CROSSING"}],
+        "resets": [reset],
+    }
+    values = [read["value"] for read in model.simulate(case)["reads"]]
+    assert values[1:] == [0, (1 << 16) | 1 | (1 << 24)]
+
+
+def delay_line_case(reset, with_reset):
+    """Hits on every channel behind the largest tap, then RUN and a tap
+    written in the few cycles that clk runs after rst_n."""
+    case = {
+        "cycles": 600,
+        "delay_depth": 10,
+        "pulses": {"all": [[2 * cycle + 1, 2] for cycle in range(100, 300, 4)]},
+        "spi": [{"cycle": 1, "write": "CHANNEL%d" % channel, "data": 0x17F} for channel in range(48)],
+    }
+    case["spi"] += [
+        {"cycle": reset + 3, "write": "CONTROL", "data": 1},
+        {"cycle": reset + 9, "write": "CHANNEL42", "data": 0x17F},
+        {"cycle": 580, "write": "SNAPSHOT", "data": 0},
+    ]
+    if with_reset:
+        case["resets"] = [reset]
+    return case
+
+
+def test_reset_clears_delay_lines():
+    reset = 300
+    result = model.simulate(delay_line_case(reset, True))
+    assert [record for record in result["records"] if record["cycle"] >= reset] == []
+    assert [word for word in result["port_words"] if word[0] >= reset] == []
+    assert result["perf"]["PERF_UPDATES"] == 0
+
+
+def test_delay_lines_without_reset_give_hits():
+    result = model.simulate(delay_line_case(300, False))
+    assert [record for record in result["records"] if record["cycle"] >= 300] != []
+    assert result["perf"]["PERF_UPDATES"] > 0
