@@ -753,26 +753,7 @@ are not specified in test mode.
 11. Integration notes
 =====================
 
-The notes below are for the board and the chip integrator.
-
-- The core supply is 1.2 V (1.08 to 1.32 V) and the IO supply 3.3 V (3.0 to
-  3.6 V). The signal pins work at IO supply levels. All 10 core supply pads
-  are connected, because the IR budget assumes the grid is fed from every
-  one of them.
-- Every output is timed into the 10 pF board load. A larger load eats into
-  the ±1.5 ns of the output port and the 10 ns of ``spi_miso``.
-- The receiver samples ``dout`` and ``dout_frame`` on the falling edge of
-  ``dout_clk``. The three are routed with matched lengths, since board skew
-  reduces the 5.60 ns margin.
-- ``spi_miso`` is driven at all times, 0 when no read data is shifted, so it
-  cannot share a line with another slave.
-- ``test_mode`` and ``scan_en`` are tied low in operation.
-- Unused hit inputs are tied low and their channels disabled.
-- ``fc_bcr`` reaches every chip of a system at the same time, so that the
-  first ``fc_bcr`` after reset aligns all of them to the same crossing.
-- ``rst_n`` is held low while the supplies ramp. After power-up the bins are
-  cleared, or MBIST is run, before ``RUN`` is set.
-- ``clk`` runs whenever the chip is used. The ``clk`` domain leaves reset
-  only on ``clk`` edges, and the SPI registers live in that domain.
-- The south-west corner of the core is kept free for a radiation and process
-  monitor.
+Power-up, clocks, board loads, SPI and test timing, the monitor keep-out, the
+IO supply and the known limits of the layout are given in the Rishikesh-SYNC
+integration notes. ``clk`` may pause outside reset with the rules of the
+Rishikesh-SYNC specification, section 11.1.

@@ -37,9 +37,62 @@ kept.
      - the synthesized netlist with one NAND2 that reads the record queue's
        valid bit made a NOR2
      - not equivalent, exit 1, at ``dout_frame``
+   * - ``scripts/pinout.py``
+     - the final DEF of run 31 with the component lines of the ``hit_in[3]``
+       and ``hit_in[4]`` pads swapped by name, and a copy without the
+       ``spi_miso`` pad
+     - ``PINOUT FAIL: 94 pads, 4 of 13 rules not met`` and ``PINOUT FAIL:
+       93 pads, 6 of 13 rules not met``, exit 1
 
 Note that ``check_setup`` alone did not notice the missing hit-input bounds:
 it judges endpoints, and a synchronizer's first flop is a clocked endpoint
 whatever reaches it. The placed-layout gate therefore also requires every
 input that is no clock and is not held by case analysis to start a timed
 path.
+
+Pinout check
+------------
+
+The pinout check reads the final DEF and the interface document, and its bad
+inputs were made from the frozen DEF of layout run 31 into
+``build/h_pinout/`` rather than from run 12. The swap renames the two pad
+instances in their component lines, so that each port's net reaches the pad
+at the other's place:
+
+::
+
+    sed -e 's/^\(    - \)u_pad_hit_in_3\.u_cell /\1SWAP_TMP /' \
+        -e 's/^\(    - \)u_pad_hit_in_4\.u_cell /\1u_pad_hit_in_3.u_cell /' \
+        -e 's/^\(    - \)SWAP_TMP /\1u_pad_hit_in_4.u_cell /' \
+        build/ref31/6_final.def > build/h_pinout/swapped.def
+    grep -v '^    - u_pad_spi_miso\.u_cell ' build/ref31/6_final.def \
+        | sed 's/^COMPONENTS 164174 ;/COMPONENTS 164173 ;/' > build/h_pinout/missing.def
+    python3 scripts/pinout.py build/h_pinout/swapped.def
+
+The unchanged DEF already misses three rules of the specification's pad
+order (the Rishikesh-SYNC pinout, section 5), so it fails on its own. The
+swapped copy fails one rule more, the west side's order:
+
+::
+
+    FAIL  specification 14.3 west: hit_in[0] to hit_in[23] from the south end to the north end
+            order 0 1 2 4 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23
+    PINOUT FAIL: 94 pads, 4 of 13 rules not met
+
+The copy without the ``spi_miso`` pad fails the count, the port and the
+south side's pad count:
+
+::
+
+    FAIL  count        exactly 94 pads
+            93 pads found
+    FAIL  interface 1  every signal port has one pad of its cell and direction on its side
+            spi_miso: 0 pads
+    FAIL  interface 2  pads and supply pads of each side
+            south: 17 pads, 18 wanted
+
+When an input cannot be read, the check stops with ``PINOUT ERROR`` and
+exit 2. This was seen with a missing interface document, with a DEF cut off
+inside its nets (``end of file inside a section that END NETS should
+close``) and with the ``spi_miso`` copy before its component count was
+mended (``164173 components read, 164174 declared``).

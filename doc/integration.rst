@@ -1,0 +1,349 @@
+.. ============================================================================
+.. integration.rst : board, tester and monitor integration of the chip
+.. ============================================================================
+
+==========================
+Rishikesh-SYNC integration
+==========================
+
+Rishikesh-SYNC is a 48-channel synchronizer and zero-suppression chip in IHP
+SG13G2. It samples 48 asynchronous hit inputs on both edges of a 140.8 MHz
+clock, histograms the hits in 12 SRAM engines and sends zero-suppressed
+frames on a 16-bit port with a forwarded clock. An SPI slave configures it.
+The die is 2,723 um square with 94 pads, and every pad's place is given in
+the Rishikesh-SYNC pinout. The ports and registers are given in the
+Rishikesh-SYNC interface.
+
+The layout figures below come from layout run 31 and its whole sign-off run
+``full5``, which ended in SIGNOFF OPEN with 28 checks passed and two items
+open (section 8). They will change with the final layout.
+
+
+1. Supplies and power-up
+========================
+
+1.1 Supply levels
+-----------------
+
+The table below gives the two supplies and their pads.
+
+=============  ===========  ===============  ===================================
+Supply         Nominal      Range            Pads
+=============  ===========  ===============  ===================================
+Core (VDD)     1.2 V        1.08 to 1.32 V   5 VDD and 5 VSS, each on every side
+IO (IOVDD)     3.3 V        3.0 to 3.6 V     4 IOVDD and 4 IOVSS, east and south
+=============  ===========  ===============  ===================================
+
+Every signal pin works at IO supply levels. All ten core supply pads must be
+connected, because the IR drop figures of section 7 assume that the grid is
+fed from every one of them.
+
+1.2 Power-up and reset sequence
+-------------------------------
+
+The steps below bring the chip from power-up to data taking. The reset rules
+behind them are in the Rishikesh-SYNC specification, section 8, and the
+state of the pins during and after reset in the Rishikesh-SYNC interface,
+section 9.
+
+1. Hold ``rst_n`` low while both supplies ramp. No order between the core
+   and IO ramps is specified. Tie ``test_mode`` and ``scan_en`` low.
+2. Start ``clk``. ``rst_n`` must be low for at least 28.4 ns, and ``clk`` may
+   be stopped while it is low. The ``clk`` domain leaves reset at the second
+   rising edge of ``clk`` after ``rst_n`` rises, or the third with
+   synchronizer variation.
+3. Wait at least 100 ns after ``rst_n`` rises before the first rising edge of
+   ``spi_sclk``. If ``clk`` pauses after the release, the rules for a paused
+   clock of the Rishikesh-SYNC specification, section 11.1, apply.
+4. Send the first ``fc_bcr`` (high for 8 ``clk`` cycles, then low for 8) to
+   every chip of the system at the same time. It aligns the crossing phase,
+   so that all chips count the same crossing.
+5. Clear the bins with ``HIST_CLEAR`` (256 cycles) or run the memory BIST
+   (done within 6,300 cycles), because the SRAM contents are undefined after
+   power-up.
+6. Write the ``CHANNEL`` registers, disabling every unused channel and tying
+   its hit input low, then set ``RUN``.
+
+
+2. Clocks
+=========
+
+The table below gives the three clocks at their pads. Their periods and
+modes are given in the Rishikesh-SYNC specification, section 11.1.
+
+============  ====================  ==========================  =================================
+Clock         Pad                   Pad centre (um)             Board
+============  ====================  ==========================  =================================
+``clk``       south, 9 of 18        (1,361.0, 230.0)            140.8 MHz, 50% duty at the pad
+``spi_sclk``  south, 11 of 18       (1,583.0, 230.0)            at most 10 MHz, asynchronous
+``dout_clk``  east, 12 of 24        (2,493.0, 1,361.0)          output, ``clk`` divided by 2
+============  ====================  ==========================  =================================
+
+The ``clk`` domain leaves reset only on ``clk`` edges, and the SPI registers
+live in that domain, so a register write takes effect only while ``clk``
+runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
+corner. The tree compensates for this at the falling-edge samplers (the
+Rishikesh-SYNC specification, section 11.3), so the board need not.
+
+The clock tree's figures on run 31 (``make clock-report``) are given below.
+They are measured from the ``clk`` pad pin to every sink at its active edge.
+
+==========================  ==============  ==============  ==============
+Figure                      Slow corner     Typical         Fast corner
+==========================  ==============  ==============  ==============
+Insertion delay             2.683 ns        1.677 ns        1.135 ns
+Skew over all sinks         0.417 ns        0.241 ns        0.168 ns
+==========================  ==============  ==============  ==============
+
+The output registers are within 0.007 ns of each other (run 31). The hit
+inputs reach their first sampler stages 4.57 to 5.03 ns after their pads at
+the slow corner, a spread of 0.46 ns over the 96 stages (run 31), which adds
+to the error of each slot boundary.
+
+
+3. Outputs and board load
+=========================
+
+Every output uses ``sg13g2_IOPadOut16mA`` and is timed into a board load of
+10 pF. The receiver samples ``dout`` and ``dout_frame`` on the falling edge
+of ``dout_clk``. ``dout``, ``dout_frame`` and ``dout_clk`` must be routed
+with matched lengths, since board skew reduces the 5.60 ns of setup and hold at the receiver. The
+window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
+Rishikesh-SYNC interface, section 4.2.
+
+The table below gives what sign-off run ``full5`` left of each output budget
+at 10 pF. The late margin is the setup slack against the budget, and the
+early margin the hold slack.
+
+================================================  ==============  ==============
+Budget                                            Slow corner     Fast corner
+================================================  ==============  ==============
+``dout``, ``dout_frame``, late against +1.5 ns    +0.228 ns       +0.736 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.642 ns       +0.994 ns
+``spi_miso``, 10 ns to the pad                    +2.304 ns       +6.626 ns
+================================================  ==============  ==============
+
+A load above 10 pF is not covered by sign-off. The pads' delay tables reach
+15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
+that line, and at the slow corner 0.23 ns of extra delay already leaves the
+window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
+so it cannot share a line with another SPI slave.
+
+
+4. SPI timing
+=============
+
+The SPI format and its pin timing are given in the Rishikesh-SYNC
+interface, section 5. The budgets count from the ``spi_sclk`` edge at its
+pad, where the master sees it. The table below gives the margins that run
+``full5`` left on the SPI pins at the slow corner, where each is smallest.
+
+============================================  ====================
+Path                                          Margin
+============================================  ====================
+``spi_miso`` to its pad, 10 ns budget         +2.304 ns (setup)
+``spi_cs_n`` rise to the ``spi_miso`` flop    +3.78 ns (recovery)
+``spi_mosi`` to the SPI flops                 +49.1 ns (setup)
+============================================  ====================
+
+The spread of the ``spi_sclk`` tree over its port flops is 0.67 ns at the
+slow corner (``full5``).
+
+The spacing of requests in ``clk`` cycles matters where ``clk`` pauses. The
+host then follows the rules of the Rishikesh-SYNC specification, section
+11.1.
+
+
+5. Test mode and scan
+=====================
+
+5.1 Chains
+----------
+
+Scan replaces every flip-flop of the chip. The SRAM macros are not on the
+chains and are tested by the memory BIST through SPI. The table below gives
+the eight chains of run 31, read from the layout flow's chain report. Every
+chain has one lockup latch ahead of its falling-edge flops.
+
+=====  ===============  ===========  ======  ==================
+Chain  Scan input       Scan output  Flops   Falling-edge flops
+=====  ===============  ===========  ======  ==================
+0      ``hit_in[0]``    ``dout[0]``  1,227   4
+1      ``hit_in[1]``    ``dout[1]``  1,228   12
+2      ``hit_in[2]``    ``dout[2]``  1,228   10
+3      ``hit_in[3]``    ``dout[3]``  1,228   8
+4      ``hit_in[24]``   ``dout[4]``  1,228   42
+5      ``hit_in[25]``   ``dout[5]``  1,228   12
+6      ``hit_in[26]``   ``dout[6]``  1,228   4
+7      ``hit_in[27]``   ``dout[7]``  1,227   6
+=====  ===============  ===========  ======  ==================
+
+The chains hold 9,822 flops in all. A load or unload therefore takes 1,228
+shift cycles, 61.4 us at 20 MHz, and chains 0 and 7 take one bit of padding.
+The netlist scan-shift simulation, run in CI, flushes all eight chains with
+``rst_n`` held high.
+
+5.2 Protocol
+------------
+
+The tester runs the sequence below. The pin rules of test mode are given in
+the Rishikesh-SYNC interface, section 10.
+
+1. Set ``test_mode`` to 1 and keep it there for the whole test.
+2. Hold ``rst_n`` high through shift and capture. In test mode every
+   asynchronous reset follows the ``rst_n`` pad directly, and the shift
+   mode's timing holds ``rst_n`` at 1, so a reset pulse during a test has no
+   timed release. ``spi_cs_n`` resets nothing in test mode.
+3. Shift with ``scan_en`` at 1, one bit per rising edge of ``clk`` at
+   20 MHz, for 1,228 cycles. In test mode the SPI side is clocked from
+   ``clk``, and ``spi_sclk`` is not a clock.
+4. Capture with ``scan_en`` at 0 for one rising edge of ``clk``, then shift
+   the result out while the next pattern is shifted in.
+
+Capture runs at the 20 MHz test clock. The mode is timed at a period of
+50 ns with ``scan_en`` left free, so shift and capture are checked in the
+same analysis. The outputs other than ``dout[7:0]`` are not specified in
+test mode.
+
+5.3 Inputs against the clk pad edge
+-----------------------------------
+
+Every input window counts from the rising edge at the ``clk`` pad, not at
+the flops. Inputs may change from 0 to 10 ns after that edge and are
+sampled at the next one. The clock tree reaches the flops 2.3 to 2.8 ns
+after the pad at the slow corner, so every input that a flop samples in test
+mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
+pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
+``fc_cal`` and ``spi_mosi`` (run 31). ``rst_n`` has none, because it is held
+high.
+
+The table below gives the hold margin that the chains leave at the window's
+0 ns edge (run 31 after its last repair, confirmed by ``full5``).
+
+======================  ==============  ==============
+Input                   Slow corner     Fast corner
+======================  ==============  ==============
+Hit inputs, worst       +0.251 ns       +0.070 ns
+``fc_bcr``              +0.861 ns       +0.339 ns
+``fc_cal``              +0.783 ns       +0.323 ns
+``scan_en``             +2.020 ns       +0.807 ns
+======================  ==============  ==============
+
+The margin on the hit inputs is thin. An input edge that reaches its pad more
+than 0.07 ns before the ``clk`` edge at the fast corner can be taken by that
+edge. The tester should therefore place its input edges well inside the
+window, for example 5 ns after the ``clk`` edge. The setup margins were
+taken with the edge at 10 ns, and the smallest of them, 7.64 ns on
+``scan_en`` at the slow corner (``full5``), grows by the same 5 ns.
+
+Outputs change after a rising edge and are valid from 10 ns before the next
+one. The scan outputs meet this with over 26 ns to spare at the slow corner
+(``full5``).
+
+
+6. South-west keep-out
+======================
+
+6.1 Area
+--------
+
+The south-west corner of the core, 250 × 250 um, is kept free for a
+radiation and process monitor. In die coordinates it spans x = 370.08 to
+620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
+and a routing obstruction on every metal. It has no cells, no macros and no
+power grid (floorplan check, run 31), and no routing crosses it.
+
+6.2 Power grid and ring around it
+---------------------------------
+
+The core ring runs straight along the west and south edges of the core,
+outside it. Its VSS line (16 um wide) lies 5 to 21 um from the keep-out and
+its VDD line (16 um) 26 to 42 um from it, on TopMetal1 along the west edge
+and on TopMetal2 along the south edge. The ring does not step round the
+keep-out inside the core. The table below gives the nearest supply wires on
+each edge of the keep-out in run 31, with the strap pitch in parentheses.
+Every strap line is 10 um wide.
+
+=======  ==============================================  ===============
+Edge     Nearest supply wire or object                   Gap
+=======  ==============================================  ===============
+West     ends of the TopMetal2 strap pairs (37.8 um)     2.0 um
+West     VSS line of the core ring, TopMetal1            5.0 um
+South    ends of the TopMetal1 strap pairs (75.6 um)     1.64 um
+South    VSS line of the core ring, TopMetal2            5.0 um
+North    the TopMetal1 strap pairs, resuming             1.64 to 6.41 um
+East     ends of the Metal1 row rails                    0.22 um
+East     engine 0's SRAM macro                           13.5 um
+=======  ==============================================  ===============
+
+The west VDD and VSS pads (centres at y = 361 and 442 um) stand in front of
+the keep-out's west edge and join the ring there through their own straps.
+The south IOVSS and ``test_mode`` pads (centres at x = 473 and 584 um) stand
+in front of its south edge.
+
+6.3 What the monitor must bring
+-------------------------------
+
+The monitor must bring its own supply connection to the ring or to the ends
+of the straps. All 94 pads are in use, and the interface names no port for
+the monitor, so it has no pad of its own in this ring. Its wiring leaves the
+keep-out through the corridor between the keep-out and the first macro,
+which is among the most congested areas of the layout (the run record
+"Runs 30 to 32: shift-mode hold, reset tree and the last repair", section 5).
+
+
+7. IO supply
+============
+
+The IO supply has 4 IOVDD and 4 IOVSS pads, two of each on the east side
+among the outputs and two of each on the south side. The west and north
+sides, with the 48 hit inputs, have no IO supply pad, and their pads take
+the IO supply through the abutted pad ring from the other sides. IOVDD and
+IOVSS feed no core cell or macro.
+
+The pads take 44.2 mW of the power virus's 253.0 mW at the typical corner
+with 10 pF loads (``full5``). The static IR drop of the core supply under
+the power virus is 0.61% on VDD and 0.67% on VSS (``full5``), against the
+specification's 1.6%. That analysis leaves out the pads' own current and
+the IO supply, so neither the drop on IOVDD and IOVSS nor the noise of
+outputs switching together was analysed.
+
+
+8. Known limits
+===============
+
+The design is not signed off. Run ``full5`` ended in SIGNOFF OPEN with two
+open items. The mutant check caught 25 of 30 mutants against 85%, and the
+five survivors change nothing at the pins (run record "Mutants that survive
+the testbench"). The routing check counts every port's pin on its TopMetal2
+bond pad as a signal above TopMetal1, although no signal wire is on
+TopMetal2.
+
+The figures above carry the limits below.
+
+* The sign-off parasitics leave the metal fill out, so its coupling is not
+  in any slack figure.
+* The thinnest margins of ``full5`` are hold at +0.053 ns in the shift mode
+  (a scan path in the SPI slave) and +0.085 ns in the functional mode (an
+  SRAM data pin), both at the fast corner, setup at +0.116 ns and recovery
+  of ``rst_n`` at +0.177 ns, both at the slow corner, and the hit inputs'
+  +0.070 ns of section 5.3.
+* The kit's extra DRC rules were not run, and 1,034 markers where a bond pad
+  meets its pad cell lie inside black boxes and were not counted.
+* The antenna check could not judge the inputs of the bond pads and of
+  ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
+* The IR drop is static with ideal supplies at the pads. Dynamic drop,
+  decoupling and current density were not analysed.
+* Power rests on activity from a run without cell delays, so glitch power
+  is left out.
+* 48 of the 33,240 compare points of the equivalence with the RTL rest on
+  20,000 random cycles rather than a proof.
+* The pad ring differs from the Rishikesh-SYNC specification, section 14.3,
+  in three places (the Rishikesh-SYNC pinout, section 5). The west VDD and
+  VSS pair is at the south end of the side, two south pads stand in front of
+  the keep-out, and the ``clk`` pad is at the middle of the south side, under
+  the gap between the macro columns as they are placed, rather than about
+  220 um east of it.
+* The core ring does not step round the keep-out, and its lines are 16 um
+  wide, while the Rishikesh-SYNC specification, sections 14.2 and 16.2,
+  gives a stepped ring of 10 um lines.
