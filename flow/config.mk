@@ -116,13 +116,15 @@ export TIMING_SDC_FILE        = $(SDC_FILE)
 export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_plan.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 
-# Routing. Global routing keeps some overflow in the corridor between the
-# keep-out and the first macro and in the column gap. The detailed router
-# clears it, so global routing may end with it. Setup and hold are repaired
-# once more on the extracted wires after detailed routing, with margins for
-# sign-off's maximum RC.
+# Routing. Global routing must end without overflow; -allow_congestion
+# only keeps its report and guides when it does not, for the congestion map.
+# Decap cells go into the free space before detailed routing, where the
+# kit's cells stay clean. Setup and hold are repaired once more on the
+# extracted wires after detailed routing, with margins for sign-off's
+# maximum RC.
 export PRE_GLOBAL_ROUTE_TCL         = $(LAYOUT_DIR)/route_pre.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -allow_congestion -verbose
+export PRE_DETAIL_ROUTE_TCL         = $(LAYOUT_DIR)/decap.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_DIR)/route_eco.tcl
@@ -136,8 +138,9 @@ export ECO_SETUP_MARGIN     = 0.1
 export ECO_HOLD_MARGIN      = 0.03
 export ECO_SCAN_HOLD_MARGIN = 0.05
 
-# Finishing. The fillers are plain, since the kit's decap cells break M1.b,
-# and the kit's seal ring is drawn before the GDS merge.
+# Finishing. The fillers after routing are plain, since the kit's decap
+# cells break M1.b there, and the kit's seal ring is drawn before the GDS
+# merge.
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SEAL_GDS              = $(OBJECTS_DIR)/sealring.gds
 export PRE_FINAL_REPORT_TCL  = $(LAYOUT_DIR)/finish_ports.tcl

@@ -18,13 +18,29 @@ set timing $::env(ECO_SIGNOFF)/timing
 # Parasitics of sign-off
 # ----------------------------------------------------------------------------
 
-read_spef -corner slow $::env(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+# Sign-off extracts the DEF, which holds no metal fill. Setup is repaired on
+# the slow corner's wires with the fill added as grounded shapes, a bound on
+# the floating fill's coupling, where that extraction is given; hold on
+# sign-off's own wires at the fast corner.
+set setup_spef $::env(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+if {[info exists ::env(ECO_FILL_PARASITICS)] && $::env(ECO_FILL_PARASITICS) ne ""} {
+  set setup_spef $::env(ECO_FILL_PARASITICS)/fill_slow_1p08V_125C.spef
+}
+utl::info FLW 790 "Setup parasitics: $setup_spef"
+read_spef -corner slow $setup_spef
 read_spef -corner fast $::env(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 report_worst_slack -max
 report_worst_slack -min
 
-remove_fillers
+# Only the plain fillers go. remove_fillers would take the decap cells too,
+# which count as fillers in the kit's LEF.
+set fillers [regexp -all -inline {\S+} $::env(FILL_CELLS)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fillers} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

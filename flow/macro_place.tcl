@@ -10,7 +10,6 @@ set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
-set centre  [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
 
 set site_width 0.48
 set row_height 3.78
@@ -20,15 +19,25 @@ set row_height 3.78
 # ----------------------------------------------------------------------------
 
 # Rows of macros pair up around a logic channel with both pin edges facing
-# it; the backs of neighbouring pairs leave room for supply straps. The gap
-# between the columns lies over the clock pad and holds the clock trunk. The
-# strip south of the array holds the control logic at the south pads.
+# it; the backs of neighbouring pairs leave room for supply straps.
 set channel      $::env(MACRO_CHANNEL)
 set back_gap     20.0
-set column_gap   50.0
-set south_strip  150.0
 set north_strip  180.0
 set edge_margin  20.0
+
+# The array is a wall to vertical wires below TopMetal1, so every net between
+# the south strip and the channels climbs through the gap between the
+# columns, which also holds the clock trunk, or past the array's ends. The
+# gap is 110 um wide. The array stands 80 um clear of the keep-out beyond
+# its halo, both east and north of it, so that a band across the whole
+# core joins the south strip to the west front ends and the channels' west
+# ends; with the bottom row beside the keep-out, their wires had only a
+# street between the two.
+set column_gap      110.0
+set keepout_size    250.0
+set keepout_clear   80.0
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set south_strip [expr {$keepout_size + $keepout_clear + $halo_y}]
 
 proc snap {value origin pitch} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
@@ -72,8 +81,8 @@ set height [ord::dbu_to_microns [$master getHeight]]
 # Engines 0 to 5 fill the west column and 6 to 11 the east column, bottom to
 # top. Even rows are mirrored (MX) so that their pins, on the long bottom
 # edge in R0, face the channel above them.
-set west_x [snap [expr {$centre - $column_gap / 2.0 - $width}] $core_x0 $site_width]
-set east_x [snap [expr {$centre + $column_gap / 2.0}] $core_x0 $site_width]
+set west_x [snap [expr {$core_x0 + $keepout_size + $keepout_clear + $halo_x}] $core_x0 $site_width]
+set east_x [snap [expr {$west_x + $width + $column_gap}] $core_x0 $site_width]
 
 set y [expr {$core_y0 + $south_strip}]
 for {set row 0} {$row < 6} {incr row} {

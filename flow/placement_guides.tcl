@@ -44,6 +44,7 @@ proc guide {name box} {
     $group addInst $inst
     set area [expr {$area + [cell_area $inst]}]
   }
+  odb::dbStringProperty_create [ord::get_db_block] guide_$name $box
   set fill [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
   utl::info FLW 731 [format "Guide %s holds %d cells, %.0f%% of {%.1f %.1f %.1f %.1f}." \
     $name [llength $members] $fill $x0 $y0 $x1 $y1]
@@ -59,9 +60,10 @@ proc macro_box {inst} {
 # Cells by unit
 # ----------------------------------------------------------------------------
 
-# Registers carry the path of their unit in the flat netlist. The channel
-# tap registers of the register file stay free, so that they settle at the
-# front ends that read them.
+# Registers carry the path of their unit in the flat netlist. Each channel's
+# registers in the register file (enable, taps and their clock gate) join
+# that channel's front end, which alone reads them, so that only the shared
+# write bus runs from the south strip to the front ends.
 array set engine_macro {}
 array set unit_of {}
 set unnamed {}
@@ -89,8 +91,8 @@ foreach inst [$block getInsts] {
     set unit_of($inst) derandomizer
   } elseif {[regexp {^u_readout[./]} $name]} {
     set unit_of($inst) output_port
-  } elseif {[regexp {^u_regs[./]g_channel} $name]} {
-    lappend unnamed $inst
+  } elseif {[regexp {^u_regs[./]g_channel\\?\[(\d+)\\?\][./]} $name -> channel]} {
+    set unit_of($inst) front_end_$channel
   } elseif {[regexp {^(u_spi|u_regs|u_mbist|u_rst_sync)} $name]} {
     set unit_of($inst) control
   } else {
@@ -182,7 +184,16 @@ for {set channel 0} {$channel < 48} {incr channel} {
     set channel_area [expr {$channel_area + $unit_area(front_end_$channel)}]
   }
 }
-set west_length  [expr {$core_y1 - $keepout_top}]
+# The west strip starts level with the array's bottom halo, which leaves the
+# band above the keep-out to the wires that turn round its corner.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set west_start $core_y1
+foreach engine [array names engine_macro] {
+  lassign [macro_box $engine_macro($engine)] x0 y0 x1 y1
+  set west_start [expr {min($west_start, $y0 - $halo_y)}]
+}
+set west_start  [expr {max($west_start, $keepout_top)}]
+set west_length [expr {$core_y1 - $west_start}]
 set strip_width  [expr {$channel_area / $strip_density / ($west_length + $core_x1 - $core_x0)}]
 set strip_width  [expr {min(max($strip_width, 60.0), 250.0)}]
 set north_length [expr {$core_x1 - $core_x0 - $strip_width}]
@@ -193,7 +204,7 @@ for {set channel 0} {$channel < 48} {incr channel} {
   }
   if {$channel < 24} {
     set slice [expr {$west_length / 24.0}]
-    set y0 [expr {$keepout_top + $channel * $slice}]
+    set y0 [expr {$west_start + $channel * $slice}]
     set box [list $core_x0 $y0 [expr {$core_x0 + $strip_width}] [expr {$y0 + $slice}]]
   } else {
     set slice [expr {$north_length / 24.0}]
@@ -246,8 +257,20 @@ foreach engine [array names engine_macro] {
 }
 set south_top [expr {$array_bottom - $halo_y}]
 if {[info exists ::unit_cells(control)]} {
-  guide control [list [expr {$core_x0 + 250.0 + $margin}] $core_y0 $core_x1 $south_top]
+  guide control [list $array_x0 $core_y0 $core_x1 $south_top]
 }
+
+# The strip between the keep-out and the west column's line carries the
+# wires from the south strip round the keep-out's corner to the west front
+# ends and the channels' west ends. Global placement keeps logic out of it.
+set keepout_x1 [expr {$core_x0 + 250.0}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]} {
+    set keepout_x1 [ord::dbu_to_microns [$box xMax]]
+  }
+}
+create_blockage -region [list $keepout_x1 $core_y0 [expr {$array_x0 - $halo_x}] $keepout_top] -soft
 
 # ----------------------------------------------------------------------------
 # Clock trunk

@@ -41,27 +41,29 @@ set stage [$block findInst {u_rst_sync.sync_q\[1\]$_DFF_PN0_}]
 if {$stage eq "NULL"} {
   utl::error FLW 734 "No second stage of the reset synchronizer."
 }
-set net [[$stage findITerm Q] getNet]
+# Repair may split the output into several buffered branches, one of them
+# to the next flop's scan input, so every branch is followed.
+set pending [list [[$stage findITerm Q] getNet]]
 set root_net NULL
-while {$root_net eq "NULL"} {
-  set next NULL
+set seen {}
+while {$root_net eq "NULL" && [llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
+    lappend seen [format %s/%s [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
     if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
       set root_net [[$inst findITerm X] getNet]
     } elseif {[buffer_output $inst] ne "NULL"} {
-      set next [buffer_output $inst]
+      lappend pending [buffer_output $inst]
     }
   }
-  if {$root_net eq "NULL"} {
-    if {$next eq "NULL"} {
-      utl::error FLW 735 "No test-mode multiplexer after the reset synchronizer."
-    }
-    set net $next
-  }
+}
+if {$root_net eq "NULL"} {
+  utl::error FLW 735 "No test-mode multiplexer after the reset synchronizer: $seen."
 }
 
 # Every pin that the root reaches through buffers; the buffers go.

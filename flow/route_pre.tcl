@@ -11,3 +11,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Each port net joins its bond pad to the pad cell by abutment. Global
+# routing would still lead it across the pad cells, where no track is free,
+# and count every such net as overflow. The nets are special, and so left
+# alone by both routers, until the final step makes them plain again.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    $net setSpecial
+  }
+}
