@@ -834,71 +834,130 @@ Scan flops and repair bring the placed utilization to about 53%.
 14.2 Placement
 --------------
 
-Core coordinates below start at the south-west core corner.
+Core coordinates below start at the south-west core corner, which is at
+(370.08, 370.44) um on the die. The array of two macro columns is the wall
+that shapes the rest, because the SRAMs take every layer up to Metal4 and
+leave vertical wires only TopMetal1 over them. Every net between the south
+strip and the channels climbs through the gap between the columns or past
+the array's ends. The table below derives the array's place and sizes.
 
-- The keep-out is a hard placement blockage with no power grid. The core
-  ring steps round it inside the core, so the blockage with the ring is
-  285 × 285 um.
-- The histogram array has two columns of six macros, 20 um from the south
-  core edge and 60 um from the east edge (x from 499 to 1,950 um, y from 20
-  to 1,182 um). Rows alternate MX and R0 from the south, so each pair of rows
-  turns its pin edges to a shared logic channel of 100 um, and the backs of
-  neighbouring pairs are 20 um apart. The columns are 45 um apart for the
-  clock trunk. The array is 2 × 702.83 + 45 = 1,450.66 um wide and
-  6 × 136.97 + 3 × 100 + 2 × 20 = 1,161.82 um high (1.69 mm²).
-- The west column holds engines 0 to 5 from south to north, which serve the
-  west channels. The east column holds engines 6 to 11 from north to south,
-  which serve the north channels.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Item
+     - Size
+     - Derivation
+   * - Channel between facing rows
+     - 120 um
+     - Two engines' logic of about 17,000 um² each with scan flops. 120 um
+       less two 10 um halos leaves 100 × 703 um, about half full.
+   * - Back gap between row pairs
+     - 21.8 um
+     - 20 um for the supply straps, rounded up to the row grid.
+   * - Column gap
+     - 109.8 um
+     - The clock trunk and the nets between the south strip and the
+       channels. At 50 um, global routing overflowed there by 390 to 530
+       tracks (layout runs 31a and 31b, global routing again on run 31).
+   * - Clearance from the keep-out
+     - 80 um beyond the halo
+     - East and north of the keep-out, so that a band across the core joins
+       the south strip to the west front ends and to the channels' west
+       ends. With the bottom row beside the keep-out, those wires had a
+       60 to 120 um street and overflowed it (layout runs 33 to 35).
+   * - South strip
+     - 340.2 um
+     - 250 um keep-out, 80 um clearance and the 10 um halo.
+   * - Array
+     - 1,515.5 × 1,225.6 um
+     - x from 339.8 to 1,855.3 um, y from 340.2 to 1,565.8 um.
+       2 × 702.83 + 109.8 wide, 6 × 136.97 + 3 × 120.07 + 2 × 21.79 high.
+   * - East margin
+     - 127.6 um
+     - What the core leaves east of the array, for the output registers.
+
+- The keep-out is a hard blockage on every metal and for placement, with no
+  grid, ring or strap inside it. The core ring runs outside the core and
+  passes it.
+- Rows alternate MX and R0 from the south, so each pair of rows turns its
+  pin edges to a shared channel. The west column holds engines 0 to 5 from
+  south to north, which serve the west channels. The east column holds
+  engines 6 to 11 from south to north, which serve the north channels.
 - Each engine's logic (input staging, read-modify-write pipeline and BIST
-  collar) is placed in the channel at its macro's pin edge, with the
-  read-data register at the ``A_DOUT`` pins.
-- The samplers and delay lines of channels 0 to 23 form a strip 160 um deep
-  along the west core edge above the keep-out. Those of channels 24 to 47
-  form a strip 130 um deep along the north edge. Each sampler is placed
-  within about 100 um of its pad. The hit streams of each engine (4 bits a
-  cycle) run to the array through the pipeline register of section 3.
+  collar) is placed in the half of the channel at its macro's pin edge, with
+  the read-data register at the ``A_DOUT`` pins.
+- The samplers and delay lines of channels 0 to 23 form a strip 173.6 um deep
+  along the west core edge, from the level of the array's bottom halo to the
+  north edge. The band above the keep-out stays free for the wires that turn
+  round its corner, which global routing found crowded with the strip
+  starting at the keep-out (layout runs 38 and 41). Channels 24 to 47 form a strip
+  173.7 um deep along the north edge. Each channel takes a slice in pad
+  order, with its registers of the register file (enable, taps and their
+  clock gate), so that only the shared write bus runs from the south strip
+  to the strips. The hit streams of each engine (4 bits a cycle) run to the
+  array through the pipeline register of section 3.
 - The readout is in the north-east. The derandomizer macro lies under the
-  north strip, 60 um from the east edge, in R0 with its pin edge facing
-  south. The zero-suppressor and packer sit south-west of it, between the
-  outputs of the two strips.
+  north strip, 20 um from the east edge, in R0 with its pin edge facing
+  south, and its logic in the 80 um below it. The zero-suppressor and packer
+  sit west of it, between the west strip and the derandomizer and between
+  the array and the north strip.
 - The output registers and their clock branch run along the east core edge,
-  in the 60 um margin beside the array, each at its pad.
+  in the east margin, each at its pad.
 - The SPI slave, register file, MBIST sequencer and reset synchronizers sit
-  between the keep-out and the array, near the south pads.
+  in the south strip, from the west column's line to the east core edge.
+- Soft placement blockages keep logic out of the column gap, from the south
+  core edge to the array's top, for the clock trunk, and out of the street
+  between the keep-out and the west column's line, for the wires round the
+  keep-out.
+- Decoupling cells (``sg13g2_decap_8``, 35.5 fF between VDD and VSS at the
+  typical corner) take the middle half of each free gap in the engines'
+  channels, the front-end strips, the control strip and around the clock
+  root, before detailed routing. Layout run 44 placed 22,501 of them,
+  798.8 pF (section 16.2).
+
+Global routing of layout run 44 ends with 10 tracks of overflow in 7 gcells,
+from 1,243 in layout run 31; layout run record "Floorplan for routing and
+decap" gives the steps. The routed core utilization is 56.1% without the
+decap and filler cells.
 
 14.3 Pad order
 --------------
 
 The pads of each side are placed in the order below, with filler cells in the
-remaining space.
+remaining space. The Rishikesh-SYNC pinout gives every pad's place, generated
+from the layout.
 
-- West: ``hit_in[0]`` at the south end to ``hit_in[23]`` at the north end,
-  with the VDD and VSS pair in the middle of the side.
+- West: the VDD and VSS pair at the south end, beside the keep-out, then
+  ``hit_in[0]`` to ``hit_in[23]`` from the south end to the north end, so
+  that each hit pad faces its channel's slice of the west strip.
 - North: ``hit_in[24]`` at the west end to ``hit_in[47]`` at the east end,
   with the VDD and VSS pair in the middle of the side.
 - East: ``dout``, ``dout_frame`` and ``dout_clk``, with ``dout_clk`` in the
   middle of the outputs and the IO supply pads among them.
-- South: the 320 um of filler in front of the keep-out, then the control and
-  SPI pads. The ``clk`` pad is placed under the gap between the macro
-  columns, about 220 um east of the middle of the side, between the extra
-  VDD and VSS pair.
+- South: 18 pads at an even pitch of 111 um, from the west end: IOVSS,
+  ``test_mode``, ``scan_en``, ``rst_n``, VSS, ``fc_bcr``, ``fc_cal``, VDD,
+  ``clk``, VSS, ``spi_sclk``, ``spi_cs_n``, VDD, ``spi_mosi``, IOVDD,
+  ``spi_miso``, IOVSS, IOVDD. The ``clk`` pad is in the middle of the side,
+  between a VDD and a VSS pad. The first three pads stand in front of the
+  keep-out, and their inputs reach the core round it.
 
 
 15. Clock tree
 ==============
 
-The tree serves about 9,000 flops and 52 macro clock pins. The trunk runs
-north from the ``clk`` pad through the 45 um gap between the macro columns.
-On its way it feeds each of the three logic channels of both columns, east
-and west. At the north edge of the array it branches to the readout, to the
-north strip and to the west strip. The control logic near the south pads
-takes its branch from the foot of the trunk, and the output registers take
-one branch along the east margin.
+The tree serves about 9,800 flops and 52 macro clock pins. The trunk starts
+at the ``clk`` pad in the middle of the south side, steps 107 um east in the
+south strip to the middle of the gap between the macro columns, and runs
+north through it. On its way it feeds each of the three logic channels of
+both columns, east and west. At the north edge of the array it branches to
+the readout, to the north strip and to the west strip. The control logic in
+the south strip takes its branch from the foot of the trunk, and the output
+registers take one branch along the east margin.
 
 The falling-edge sampler flops of both strips are on their own, shorter
-branches (section 11.3). Clock
-buffers spread to relieve hot spots over the array must still meet the
-insertion delay and skew limits.
+branches (section 11.3). Clock buffers spread to relieve hot spots over the
+array must still meet the insertion delay and skew limits.
 
 The synchronized reset and ``scan_en`` have buffer trees of their own, built
 by location and kept from timing repair. Each leaf buffer drives up to eight
@@ -937,20 +996,28 @@ routed layout.
 ---------------
 
 The grid is fed only from the core supply pads. Its layers and rules are
-listed below. The strap pitch is set by IR analysis, denser over the array
-and around the clock root, starting at a pair every 100 um there and every
-200 um elsewhere.
+listed below.
 
 - Core ring on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides),
-  VSS and VDD lines 10 um wide and 5 um apart, stepped round the keep-out.
-- TopMetal2 horizontal straps and TopMetal1 vertical straps in VDD and VSS
-  pairs, lines 10 um wide and 5 um apart.
-- A Metal5 macro grid of horizontal straps across the vertical Metal4
-  supply pins of each SRAM. The straps keep off the pin edge where they
-  can.
-- Metal1 follow-pins along the standard-cell rows, connected up to the
-  straps.
+  5 um outside the core, VSS and VDD lines 16 um wide and 5 um apart. The
+  lines are wider than the straps because the ring carries the west pads'
+  current round the keep-out, which has no grid.
+- TopMetal1 vertical straps in VDD and VSS pairs every 75.6 um (20 rows),
+  and TopMetal2 horizontal straps in pairs every 37.8 um, lines 10 um wide
+  and 5 um apart.
+- A Metal5 macro grid of horizontal straps, 2 um wide every 20 um, across the
+  vertical Metal4 supply pins of each SRAM, joined to the TopMetal1 straps
+  above.
+- Metal1 follow-pins along the standard-cell rows, joined up to the
+  TopMetal1 straps through stacks of at most 10 cuts.
 - No grid, ring or strap over the keep-out.
+- Decoupling cells between the rails in the channels, the front-end strips,
+  the control strip and around the clock root (section 14.2): 22,501
+  ``sg13g2_decap_8`` cells, 798.8 pF in layout run 44. Their capacitance,
+  35.5 fF a cell (17.9 fF for ``sg13g2_decap_4``), comes from an AC
+  simulation of the kit's cell netlist at 1.2 V and 27 °C with the kit's
+  typical models (``scripts/decap_capacitance.sp``). It acts between VDD
+  and VSS, so each rail sees the same 798.8 pF.
 
 Signals and clocks route on Metal2 to TopMetal1, and only the grid and the
 pad ring use TopMetal2. Wherever two TopMetal2 lines wider than 5 um run side

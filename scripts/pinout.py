@@ -11,11 +11,7 @@ import sys
 
 PAD_COUNT = 94
 PAD_SIZE = (80.0, 180.0)
-CORNER_SIZE = 180.0
-CORNER = "sg13g2_Corner"
 BOND_PREFIX = "IO_BOND_"
-SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-SRAM_WIDTH = 702.83
 SIGNAL_CELLS = {"sg13g2_IOPadIn": "input", "sg13g2_IOPadOut16mA": "output"}
 SUPPLY_CELLS = {
     "sg13g2_IOPadVdd": "VDD",
@@ -30,8 +26,10 @@ SIDE_ORDER = {
     "east": "from the south end to the north end",
     "south": "from the west end to the east end",
 }
-SOUTH_FILLER = 320.0
-CLK_OFFSET = 220.0
+SOUTH_ORDER = ["IOVSS", "test_mode", "scan_en", "rst_n", "VSS", "fc_bcr", "fc_cal", "VDD", "clk",
+               "VSS", "spi_sclk", "spi_cs_n", "VDD", "spi_mosi", "IOVDD", "spi_miso", "IOVSS",
+               "IOVDD"]
+SUPPLY_PAIR_PLACE = {"west": 0, "north": 12}
 CLK_TOLERANCE = PAD_SIZE[0] / 2
 
 
@@ -326,13 +324,14 @@ def check(layout, pads, ports, supplies):
 
         failures = []
         slots = [index for index, item in enumerate(items) if item in ("VDD", "VSS")]
-        middle = (len(items) - 2) / 2
+        wanted_place = SUPPLY_PAIR_PLACE[side]
+        where = "at the south end" if wanted_place == 0 else "in the middle"
         if sorted(items[index] for index in slots) != ["VDD", "VSS"]:
             failures.append(f"core supply pads {[items[i] for i in slots]}")
-        elif slots[1] != slots[0] + 1 or slots[0] != middle:
+        elif slots[1] != slots[0] + 1 or slots[0] != wanted_place:
             failures.append(f"pair at places {slots[0] + 1} and {slots[1] + 1} of {len(items)}, "
-                            f"{int(middle) + 1} and {int(middle) + 2} wanted")
-        rule("specification 14.3", f"{side}: VDD and VSS pair in the middle of the side", failures)
+                            f"{wanted_place + 1} and {wanted_place + 2} wanted")
+        rule("specification 14.3", f"{side}: VDD and VSS pair {where} of the side", failures)
 
     items = side_items["east"]
     outputs = [item for item in items if item not in SUPPLY_CELLS.values()]
@@ -351,19 +350,10 @@ def check(layout, pads, ports, supplies):
     rule("specification 14.3", "east: IO supply pads among the outputs", failures)
 
     south = sorted((pad for pad in pads if pad["side"] == "south"), key=lambda p: p["along"])
-    corners = [c for c in layout["components"].values() if c["master"] == CORNER and c["placed"]]
-    if not corners:
-        rule("specification 14.3", f"south: {SOUTH_FILLER:.0f} um of filler in front of the keep-out",
-             ["no corner cells to find the pad row"])
-    else:
-        row_start = min(c["x"] for c in corners) + CORNER_SIZE
-        failures = [f"{label(pad)} starts {pad['start'] - row_start:.1f} um along the row, "
-                    f"which starts at x = {row_start:.1f} um"
-                    for pad in south if pad["start"] - row_start < SOUTH_FILLER]
-        rule("specification 14.3", f"south: {SOUTH_FILLER:.0f} um of filler in front of the "
-             "keep-out, then the first pad", failures)
-
     items = [label(pad) for pad in south]
+    rule("specification 14.3", "south: pads in the specified order from the west end",
+         [] if items == SOUTH_ORDER else ["order " + " ".join(items)])
+
     clk = south[items.index("clk")] if "clk" in items else None
     failures = []
     if clk is None:
@@ -374,23 +364,10 @@ def check(layout, pads, ports, supplies):
         if neighbours != ["VDD", "VSS"]:
             failures.append(f"clk between {' and '.join(neighbours)}")
         offset = clk["x"] - (die[0] + die[2]) / 2
-        if abs(offset - CLK_OFFSET) > CLK_TOLERANCE:
+        if abs(offset) > CLK_TOLERANCE:
             failures.append(f"centre {offset:+.1f} um from the middle of the side, "
-                            f"{CLK_OFFSET:.0f} ± {CLK_TOLERANCE:.0f} um wanted")
-    rule("specification 14.3", "south: clk between a VDD and a VSS pad, centre about "
-         f"{CLK_OFFSET:.0f} um east of the middle of the side", failures)
-
-    macros = sorted({round(c["x"], 3) for c in layout["components"].values()
-                     if c["master"] == SRAM and c["placed"]})
-    gaps = [(west + SRAM_WIDTH, east) for west, east in zip(macros, macros[1:])
-            if east - west > SRAM_WIDTH]
-    failures = []
-    if clk is None or not gaps:
-        failures.append("no clk pad or no gap between macro columns")
-    elif not any(west <= clk["x"] <= east for west, east in gaps):
-        failures.append(f"centre x = {clk['x']:.1f} um, gaps "
-                        + ", ".join(f"{west:.1f} to {east:.1f}" for west, east in gaps))
-    rule("specification 14.3", "south: clk centre under the gap between the macro columns",
+                            f"0 ± {CLK_TOLERANCE:.0f} um wanted")
+    rule("specification 14.3", "south: clk between a VDD and a VSS pad, at the middle of the side",
          failures)
 
     return results
@@ -451,9 +428,8 @@ def write_document(path, command, def_path, digest, run, pads, results):
     lines += [
         "The pad order was compared with the Rishikesh-SYNC specification, section",
         "14.3, and with the ports and supply pads of the Rishikesh-SYNC interface,",
-        "sections 1 and 2. The south side's filler is counted from the inner edge",
-        "of the south-west corner cell, and the clk pad may lie within half a pad",
-        "width of its place. The table below gives each rule and its result.",
+        "sections 1 and 2. The clk pad may lie within half a pad width of the",
+        "middle of the south side. The table below gives each rule and its result.",
         "",
     ]
     rows = [[source_name, text, "not met" if failures else "met"]
