@@ -10,7 +10,7 @@ SYNTH_TOOL    ?= gatesyn
 LAYOUT_TOOL   ?= /usr/local/bin/laypnr
 SIM_TOOL      ?= poppy
 EQUIV_TOOL    ?= eqcheck
-FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 PROJECT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SYNTH_DIR     := $(PROJECT_ROOT)/build/synth
