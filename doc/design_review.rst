@@ -13,7 +13,9 @@ Findings P1 to P5 come from a second review of the same architecture. Each of
 them holds for the architecture and is fixed in the design as specified in
 the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
 from reading the RTL against the specification, from the testbench and from
-the placed layout; each was fixed in the RTL.
+the placed layout; each was fixed in the RTL. Findings L7 to L12 come from
+the routed layout and its sign-off runs, and were fixed in the flow or are
+listed as open.
 
 
 1. Findings
@@ -260,6 +262,44 @@ covers it.
      - A planned reset tree, built by location and kept from repair
        (specification, section 15).
      - layout run 31
+   * - L9
+     - Global routing left 1,243 tracks of overflow for the detailed router.
+       Half crossed the pad cells, where the port nets joined to their bond
+       pads by abutment were led anyway. The rest climbed the 50 um column
+       gap, the only passage through the array below TopMetal1 for the
+       south strip's nets, and squeezed through 13 um between the keep-out
+       and the first macro.
+     - risk to routing
+     - Port nets kept out of routing, a 110 um column gap, the array 80 um
+       clear of the keep-out, each channel's registers with its front end
+       and the west strip above the array's bottom (specification, section
+       14.2). 10 tracks in 7 gcells remain, listed as open.
+     - layout runs 33 to 45
+   * - L10
+     - Sign-off extracts the DEF, which holds no metal fill. With the fill as
+       grounded shapes, setup of layout run 31 fell from +0.116 to
+       -0.120 ns.
+     - blocks sign-off
+     - The last repair repairs setup on parasitics with the fill, and
+       ``make signoff`` fails where a slack with the fill is below 0.
+     - layout run 44, record "Metal fill and timing margin"
+   * - L11
+     - The layout had no decoupling cells, because the kit's decap cells
+       break rule M1.b when they go in as fillers after routing.
+     - degrades supply noise
+     - Decap cells placed before detailed routing in the channels, the
+       strips and around the clock root, 798.8 pF (specification, section
+       16.2).
+     - layout run 44, sign-off DRC and LVS
+   * - L12
+     - The north core supply pads carry 57 mA each at the workload's power
+       and 72 mA at 1.25 times it, against the 50 mA a pad that the
+       specification plans, while the west pair carries under 10 mA.
+     - note
+     - None in the layout, since the pad order is fixed. The static drop
+       stays within its limit, and the integration notes give each pad's
+       current.
+     - IR report of sign-off run ``full5``
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
 script and power and IR run follow the first layout. R4 and the netlist part

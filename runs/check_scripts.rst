@@ -69,15 +69,18 @@ at the other's place:
         | sed 's/^COMPONENTS 164174 ;/COMPONENTS 164173 ;/' > build/h_pinout/missing.def
     python3 scripts/pinout.py build/h_pinout/swapped.def
 
-The unchanged DEF already misses three rules of the specification's pad
-order (the Rishikesh-SYNC pinout, section 5), so it fails on its own. The
-swapped copy fails one rule more, the west side's order:
+On layout run 31 the unchanged DEF missed three rules of the pad order as
+the specification then gave it (west supply pair, south filler and the
+``clk`` pad's place). Section 14.3 of the specification now gives the pad
+ring as built, and the script's rules follow it. The unchanged DEF of layout
+run 44 passes all 12 rules, and the same swap made from it fails the west
+side's order:
 
 ::
 
     FAIL  specification 14.3 west: hit_in[0] to hit_in[23] from the south end to the north end
             order 0 1 2 4 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23
-    PINOUT FAIL: 94 pads, 4 of 13 rules not met
+    PINOUT FAIL: 94 pads, 1 of 12 rules not met
 
 The copy without the ``spi_miso`` pad fails the count, the port and the
 south side's pad count:
