@@ -169,8 +169,9 @@ ir-report:
 	cat build/ir_report/ir_report.txt
 
 # The whole sign-off, then the project's own checks on the same layout. The
-# checks run even where sign-off does not pass, and the target fails unless
-# sign-off and every check passed.
+# checks run whatever sign-off's verdict, and the target fails where a check
+# fails or sign-off exits with an error; an item open in signoff/pending
+# leaves sign-off's exit at 0, and its verdict at OPEN.
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > build/signoff/signoff.log 2>&1; echo $$? > build/signoff/signoff.status

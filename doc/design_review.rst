@@ -292,14 +292,15 @@ covers it.
        16.2).
      - layout run 44, sign-off DRC and LVS
    * - L12
-     - The north core supply pads carry 57 mA each at the workload's power
-       and 72 mA at 1.25 times it, against the 50 mA a pad that the
-       specification plans, while the west pair carries under 10 mA.
+     - The north core supply pads carry 62 mA (VDD) and 61 mA (VSS) at the
+       workload's power and 78 and 76 mA at 1.25 times it, against the 50 mA
+       a pad that the specification plans, while the west pair carries under
+       10 mA.
      - note
      - None in the layout, since the pad order is fixed. The static drop
        stays within its limit, and the integration notes give each pad's
        current.
-     - IR report of sign-off run ``full5``
+     - IR report of sign-off run full6
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
 script and power and IR run follow the first layout. R4 and the netlist part

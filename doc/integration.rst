@@ -14,9 +14,10 @@ The die is 2,723 um square with 94 pads, and every pad's place is given in
 the Rishikesh-SYNC pinout. The ports and registers are given in the
 Rishikesh-SYNC interface.
 
-The layout figures below come from layout run 31 and its whole sign-off run
-``full5``, which ended in SIGNOFF OPEN with 28 checks passed and two items
-open (section 8). They will change with the final layout.
+The layout figures below come from the final layout, layout run 46, and its
+whole sign-off run ``full6``, which ended in SIGNOFF OPEN with 27 checks
+passed and one item open (section 8). Layout run 46 was built from a clean
+checkout and repeats layout run 44 with the same database hashes.
 
 
 1. Supplies and power-up
@@ -85,20 +86,22 @@ runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
 corner. The tree compensates for this at the falling-edge samplers (the
 Rishikesh-SYNC specification, section 11.3), so the board need not.
 
-The clock tree's figures on run 31 (``make clock-report``) are given below.
-They are measured from the ``clk`` pad pin to every sink at its active edge.
+The clock tree's figures on layout run 46 (``make clock-report``) are given
+below. They are measured from the ``clk`` pad pin to each of the 9,775 sinks
+at its active edge, against limits of 3.5 ns of insertion and 0.6 ns of skew.
 
 ==========================  ==============  ==============  ==============
 Figure                      Slow corner     Typical         Fast corner
 ==========================  ==============  ==============  ==============
-Insertion delay             2.683 ns        1.677 ns        1.135 ns
-Skew over all sinks         0.417 ns        0.241 ns        0.168 ns
+Insertion delay             2.623 ns        1.656 ns        1.135 ns
+Skew over all sinks         0.308 ns        0.209 ns        0.160 ns
 ==========================  ==============  ==============  ==============
 
-The output registers are within 0.007 ns of each other (run 31). The hit
-inputs reach their first sampler stages 4.57 to 5.03 ns after their pads at
-the slow corner, a spread of 0.46 ns over the 96 stages (run 31), which adds
-to the error of each slot boundary.
+The output registers are within 0.006 ns of each other at the slow corner
+(layout run 46). On layout run 31 the hit inputs reached their first sampler
+stages 4.57 to 5.03 ns after their pads at the slow corner, a spread of
+0.46 ns over the 96 stages, which adds to the error of each slot boundary.
+This spread was not measured again on layout run 46.
 
 
 3. Outputs and board load
@@ -111,21 +114,21 @@ with matched lengths, since board skew reduces the 5.60 ns of setup and hold at 
 window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
 Rishikesh-SYNC interface, section 4.2.
 
-The table below gives what sign-off run ``full5`` left of each output budget
+The table below gives what sign-off run ``full6`` left of each output budget
 at 10 pF. The late margin is the setup slack against the budget, and the
 early margin the hold slack.
 
 ================================================  ==============  ==============
 Budget                                            Slow corner     Fast corner
 ================================================  ==============  ==============
-``dout``, ``dout_frame``, late against +1.5 ns    +0.228 ns       +0.736 ns
-``dout``, ``dout_frame``, early against -1.5 ns   +0.642 ns       +0.994 ns
-``spi_miso``, 10 ns to the pad                    +2.304 ns       +6.626 ns
+``dout``, ``dout_frame``, late against +1.5 ns    +0.274 ns       +0.805 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.790 ns       +0.981 ns
+``spi_miso``, 10 ns to the pad                    +2.441 ns       +6.675 ns
 ================================================  ==============  ==============
 
 A load above 10 pF is not covered by sign-off. The pads' delay tables reach
 15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
-that line, and at the slow corner 0.23 ns of extra delay already leaves the
+that line, and at the slow corner 0.27 ns of extra delay already leaves the
 window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
 so it cannot share a line with another SPI slave.
 
@@ -135,19 +138,20 @@ so it cannot share a line with another SPI slave.
 
 The SPI format and its pin timing are given in the Rishikesh-SYNC
 interface, section 5. The budgets count from the ``spi_sclk`` edge at its
-pad, where the master sees it. The table below gives the margins that run
-``full5`` left on the SPI pins at the slow corner, where each is smallest.
+pad, where the master sees it. The table below gives the margins that
+sign-off run ``full6`` left on the SPI pins at the slow corner, where each
+is smallest.
 
 ============================================  ====================
 Path                                          Margin
 ============================================  ====================
-``spi_miso`` to its pad, 10 ns budget         +2.304 ns (setup)
-``spi_cs_n`` rise to the ``spi_miso`` flop    +3.78 ns (recovery)
-``spi_mosi`` to the SPI flops                 +49.1 ns (setup)
+``spi_miso`` to its pad, 10 ns budget         +2.441 ns (setup)
+``spi_cs_n`` rise to the ``spi_miso`` flop    +3.03 ns (recovery)
+``spi_mosi`` to the SPI flops                 +49.4 ns (setup)
 ============================================  ====================
 
-The spread of the ``spi_sclk`` tree over its port flops is 0.67 ns at the
-slow corner (``full5``).
+The spread of the ``spi_sclk`` tree over its 99 sinks is 0.67 ns at the
+slow corner (``full6``).
 
 The spacing of requests in ``clk`` cycles matters where ``clk`` pauses. The
 host then follows the rules of the Rishikesh-SYNC specification, section
@@ -162,19 +166,19 @@ host then follows the rules of the Rishikesh-SYNC specification, section
 
 Scan replaces every flip-flop of the chip. The SRAM macros are not on the
 chains and are tested by the memory BIST through SPI. The table below gives
-the eight chains of run 31, read from the layout flow's chain report. Every
+the eight chains of layout run 46, read from the layout flow's chain report. Every
 chain has one lockup latch ahead of its falling-edge flops.
 
 =====  ===============  ===========  ======  ==================
 Chain  Scan input       Scan output  Flops   Falling-edge flops
 =====  ===============  ===========  ======  ==================
-0      ``hit_in[0]``    ``dout[0]``  1,227   4
-1      ``hit_in[1]``    ``dout[1]``  1,228   12
-2      ``hit_in[2]``    ``dout[2]``  1,228   10
-3      ``hit_in[3]``    ``dout[3]``  1,228   8
-4      ``hit_in[24]``   ``dout[4]``  1,228   42
-5      ``hit_in[25]``   ``dout[5]``  1,228   12
-6      ``hit_in[26]``   ``dout[6]``  1,228   4
+0      ``hit_in[0]``    ``dout[0]``  1,227   6
+1      ``hit_in[1]``    ``dout[1]``  1,228   14
+2      ``hit_in[2]``    ``dout[2]``  1,228   8
+3      ``hit_in[3]``    ``dout[3]``  1,228   6
+4      ``hit_in[24]``   ``dout[4]``  1,228   44
+5      ``hit_in[25]``   ``dout[5]``  1,228   9
+6      ``hit_in[26]``   ``dout[6]``  1,228   5
 7      ``hit_in[27]``   ``dout[7]``  1,227   6
 =====  ===============  ===========  ======  ==================
 
@@ -214,31 +218,31 @@ sampled at the next one. The clock tree reaches the flops 2.3 to 2.8 ns
 after the pad at the slow corner, so every input that a flop samples in test
 mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
 pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
-``fc_cal`` and ``spi_mosi`` (run 31). ``rst_n`` has none, because it is held
-high.
+``fc_cal`` and ``spi_mosi`` (layout run 46). ``rst_n`` has none, because it
+is held high.
 
 The table below gives the hold margin that the chains leave at the window's
-0 ns edge (run 31 after its last repair, confirmed by ``full5``).
+0 ns edge, from the shift mode of sign-off run ``full6``.
 
 ======================  ==============  ==============
 Input                   Slow corner     Fast corner
 ======================  ==============  ==============
-Hit inputs, worst       +0.251 ns       +0.070 ns
-``fc_bcr``              +0.861 ns       +0.339 ns
-``fc_cal``              +0.783 ns       +0.323 ns
-``scan_en``             +2.020 ns       +0.807 ns
+Hit inputs, worst       +0.181 ns       +0.052 ns
+``fc_bcr``              +1.570 ns       +0.563 ns
+``fc_cal``              +0.951 ns       +0.373 ns
+``scan_en``             +2.316 ns       +0.920 ns
 ======================  ==============  ==============
 
-The margin on the hit inputs is thin. An input edge that reaches its pad more
-than 0.07 ns before the ``clk`` edge at the fast corner can be taken by that
-edge. The tester should therefore place its input edges well inside the
+The margin on the hit inputs is thin (``hit_in[5]`` is the worst). An input
+edge that reaches its pad more than 0.05 ns before the ``clk`` edge at the
+fast corner can be taken by that edge. The tester should therefore place its input edges well inside the
 window, for example 5 ns after the ``clk`` edge. The setup margins were
-taken with the edge at 10 ns, and the smallest of them, 7.64 ns on
-``scan_en`` at the slow corner (``full5``), grows by the same 5 ns.
+taken with the edge at 10 ns, and the smallest of them, 7.50 ns on
+``scan_en`` at the slow corner (``full6``), grows by the same 5 ns.
 
 Outputs change after a rising edge and are valid from 10 ns before the next
-one. The scan outputs meet this with over 26 ns to spare at the slow corner
-(``full5``).
+one. The scan outputs meet this with over 28 ns to spare at the slow corner
+(``full6``).
 
 
 6. South-west keep-out
@@ -251,7 +255,8 @@ The south-west corner of the core, 250 × 250 um, is kept free for a
 radiation and process monitor. In die coordinates it spans x = 370.08 to
 620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
 and a routing obstruction on every metal. It has no cells, no macros and no
-power grid (floorplan check, run 31), and no routing crosses it.
+power grid (floorplan check on the routed DEF of layout run 46), and no
+routing crosses it.
 
 6.2 Power grid and ring around it
 ---------------------------------
@@ -261,7 +266,8 @@ outside it. Its VSS line (16 um wide) lies 5 to 21 um from the keep-out and
 its VDD line (16 um) 26 to 42 um from it, on TopMetal1 along the west edge
 and on TopMetal2 along the south edge. The ring does not step round the
 keep-out inside the core. The table below gives the nearest supply wires on
-each edge of the keep-out in run 31, with the strap pitch in parentheses.
+each edge of the keep-out, with the strap pitch in parentheses. These gaps
+were measured on layout run 31 and were not measured again on layout run 46.
 Every strap line is 10 um wide.
 
 =======  ==============================================  ===============
@@ -301,39 +307,65 @@ sides, with the 48 hit inputs, have no IO supply pad, and their pads take
 the IO supply through the abutted pad ring from the other sides. IOVDD and
 IOVSS feed no core cell or macro.
 
-The pads take 44.2 mW of the power virus's 253.0 mW at the typical corner
-with 10 pF loads (``full5``). The static IR drop of the core supply under
-the power virus is 0.61% on VDD and 0.67% on VSS (``full5``), against the
-specification's 1.6%. That analysis leaves out the pads' own current and
-the IO supply, so neither the drop on IOVDD and IOVSS nor the noise of
-outputs switching together was analysed.
+The pads take 44.2 mW of the power virus's 252.6 mW at the typical corner
+with 10 pF loads (``full6``). The static IR drop of the core supply under
+the power virus is 0.616% (7.39 mV) on VDD and 0.686% (8.23 mV) on VSS
+(``full6``), against the specification's 1.6%. At 1.25 times the power the
+drops become 0.770% and 0.857%, within the budget of 2%. That analysis
+leaves out the pads' own current and the IO supply, so neither the drop on
+IOVDD and IOVSS nor the noise of outputs switching together was analysed.
+
+The core draws 173.7 mA per rail. The table below gives each core supply
+pad's share from the IR report of sign-off run ``full6``. The north pads
+carry more than the 50 mA per pad that the specification plans, so their
+bond wires should be kept short.
+
+=======  ============  ============  ============  ============  ============
+Rail     West (mA)     South 0 (mA)  South 1 (mA)  East (mA)     North (mA)
+=======  ============  ============  ============  ============  ============
+VDD      7.8           29.6          30.4          43.7          62.2
+VSS      9.5           27.7          35.1          40.6          60.7
+=======  ============  ============  ============  ============  ============
+
+The core holds 22,501 ``sg13g2_decap_8`` cells, 798.8 pF between VDD and
+VSS at 35.5 fF a cell (layout run 46).
 
 
 8. Known limits
 ===============
 
-The design is not signed off. Run ``full5`` ended in SIGNOFF OPEN with two
-open items. The mutant check caught 25 of 30 mutants against 85%, and the
-five survivors change nothing at the pins (run record "Mutants that survive
-the testbench"). The routing check counts every port's pin on its TopMetal2
-bond pad as a signal above TopMetal1, although no signal wire is on
-TopMetal2.
+The design is not signed off. Sign-off run ``full6`` ended in SIGNOFF OPEN
+with 27 checks passed and one item open. The mutant check caught 25 of 30
+mutants against 85%, and the five survivors change nothing at the pins (run
+record "Mutants that survive the testbench"). The checks lock, frozen,
+rebuilt, levels, faults and record did not apply to that run, and lock
+compared nothing because the clean checkout had no lock folder beside it.
+Setup slack is +0.274 ns and hold slack +0.052 ns, DRC and LVS are clean,
+and the routing check passed.
 
 The figures above carry the limits below.
 
-* The sign-off parasitics leave the metal fill out, so its coupling is not
-  in any slack figure.
-* The thinnest margins of ``full5`` are hold at +0.053 ns in the shift mode
-  (a scan path in the SPI slave) and +0.085 ns in the functional mode (an
-  SRAM data pin), both at the fast corner, setup at +0.116 ns and recovery
-  of ``rst_n`` at +0.177 ns, both at the slow corner, and the hit inputs'
-  +0.070 ns of section 5.3.
+* The sign-off parasitics leave the metal fill out. The project's fill
+  check bounds its coupling by timing the fill as grounded shapes, and every
+  slack stays met with it (smallest setup +0.175 ns, smallest hold
+  +0.037 ns in the shift mode).
+* The thinnest margins of ``full6`` are hold at +0.052 ns in the shift mode
+  (``hit_in[5]``, section 5.3) and +0.076 ns in the functional mode (an SRAM
+  BIST address pin), both at the fast corner, and setup at +0.274 ns (the
+  ``dout`` late budget) and recovery of ``rst_n`` at +0.783 ns, both at the
+  slow corner.
+* Global routing of layout run 46 left 10 tracks of overflow in 7 gcells
+  (1,243 in layout run 31). The routing check and DRC of sign-off run
+  ``full6`` passed.
+* The timing models of the hand-off views differ from the flat timing of
+  the final netlist by up to 97 ps at the ``spi_cs_n`` recovery and removal
+  checks (read-back of the views of layout run 46), against 20 ps elsewhere.
 * The kit's extra DRC rules were not run, and 1,034 markers where a bond pad
   meets its pad cell lie inside black boxes and were not counted.
 * The antenna check could not judge the inputs of the bond pads and of
   ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
-* The IR drop is static with ideal supplies at the pads. Dynamic drop,
-  decoupling and current density were not analysed.
+* The IR drop is static with ideal supplies at the pads. Dynamic drop, the
+  effect of the decap and current density were not analysed.
 * Power rests on activity from a run without cell delays, so glitch power
   is left out.
 * 48 of the 33,240 compare points of the equivalence with the RTL rest on

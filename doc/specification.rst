@@ -857,9 +857,9 @@ the array's ends. The table below derives the array's place and sizes.
      - 20 um for the supply straps, rounded up to the row grid.
    * - Column gap
      - 109.8 um
-     - The clock trunk and the nets between the south strip and the
-       channels. At 50 um, global routing overflowed there by 390 to 530
-       tracks (layout runs 31a and 31b, global routing again on run 31).
+     - The nets between the south strip and the channels. At 50 um, global
+       routing overflowed there by 390 to 530 tracks (layout runs 31a and
+       31b, global routing again on run 31).
    * - Clearance from the keep-out
      - 80 um beyond the halo
      - East and north of the keep-out, so that a band across the core joins
@@ -907,9 +907,9 @@ the array's ends. The table below derives the array's place and sizes.
 - The SPI slave, register file, MBIST sequencer and reset synchronizers sit
   in the south strip, from the west column's line to the east core edge.
 - Soft placement blockages keep logic out of the column gap, from the south
-  core edge to the array's top, for the clock trunk, and out of the street
-  between the keep-out and the west column's line, for the wires round the
-  keep-out.
+  core edge to the array's top, and out of the street between the keep-out
+  and the west column's line, for the wires that climb past the array and
+  round the keep-out.
 - Decoupling cells (``sg13g2_decap_8``, 35.5 fF between VDD and VSS at the
   typical corner) take the middle half of each free gap in the engines'
   channels, the front-end strips, the control strip and around the clock
@@ -947,10 +947,11 @@ from the layout.
 ==============
 
 The tree serves about 9,800 flops and 52 macro clock pins. The trunk starts
-at the ``clk`` pad in the middle of the south side, steps 107 um east in the
-south strip to the middle of the gap between the macro columns, and runs
-north through it. On its way it feeds each of the three logic channels of
-both columns, east and west. At the north edge of the array it branches to
+at the ``clk`` pad in the middle of the south side and runs straight north
+at the die's middle (x 1,361.5 um), over the east end of the west macro
+column, 51 um west of the gap between the columns. Its buffers stand in the
+south strip, in each of the three logic channels and north of the array. On
+its way it feeds each channel of both columns, east and west. At the north edge of the array it branches to
 the readout, to the north strip and to the west strip. The control logic in
 the south strip takes its branch from the foot of the trunk, and the output
 registers take one branch along the east margin.
@@ -989,8 +990,10 @@ The IR budget is 2% of 1.2 V at 1.25 times the power. Static drop is linear
 in current, so the same budget at the workload's own power is 1.6%
 (19.2 mV), which is the specification's limit. The grid may show at most
 24 mV / 250 mA = 0.096 ohm from the supply pads to the worst point of each
-rail. These figures are estimates until the first power and IR run of the
-routed layout.
+rail. Sign-off run ``full6`` measured the power virus at 252.6 mW on layout
+run 46, 12.6 mW above the estimate's top, and a static drop of 0.62% on VDD
+and 0.69% on VSS; the record "Power and static IR drop under the power virus" gives the groups and each
+pad's current.
 
 16.2 Power grid
 ---------------

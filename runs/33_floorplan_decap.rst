@@ -115,6 +115,18 @@ detailed router cleared the rest (0 violations). The congestion pictures
 are ``doc/images/congestion_run31.png`` (run 31a) and
 ``doc/images/congestion_run44.png``.
 
+The clock tree's planning hook (``flow/cts_plan.tcl``) puts the trunk
+midway between the two columns' inner edges, but it starts each edge's
+search from the opposite core edge and takes the larger or smaller value the
+wrong way round, so the trunk lands midway between the core's edges. With
+the array centred on the die, as in run 31, the two were the same place. In
+run 44 the trunk runs at x 1,361.5 um, the ``clk`` pad's middle, over the
+east end of the west column and 51 um west of the gap, with its buffers in
+the channels there. The clock report and sign-off pass with it (insertion
+2.62 ns, skew 0.31 ns at the slow corner), and the specification, section
+15, describes the tree as built. The hook was left as it is for this layout,
+and the fault is listed.
+
 3. Decoupling cells
 -------------------
 

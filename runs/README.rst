@@ -46,6 +46,22 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 30   GDS, last repair            +0.237       0.0          +0.029      4,138     0      not kept
 31   GDS, last repair            +0.116       0.0          +0.053      1,270     0      2,220,216
 32   global route, experiment    n/a          n/a          n/a         1,678     n/a    n/a
+31a  global route, run 31 again  n/a          n/a          n/a         1,220     n/a    n/a
+31b  global route, port nets     n/a          n/a          n/a         951       n/a    n/a
+33   global route                n/a          n/a          n/a         177       n/a    n/a
+34   global route                n/a          n/a          n/a         33        n/a    n/a
+35   global route                n/a          n/a          n/a         72        n/a    n/a
+36   global route                n/a          n/a          n/a         98        n/a    n/a
+37   global route                n/a          n/a          n/a         111       n/a    n/a
+38   global route                n/a          n/a          n/a         25        n/a    n/a
+39   global route                n/a          n/a          n/a         57        n/a    n/a
+40   global route, taken back    n/a          n/a          n/a         1,549     n/a    n/a
+41   detailed route, stopped     n/a          n/a          n/a         25        n/a    n/a
+42   global route                n/a          n/a          n/a         10        n/a    n/a
+43   global route, taken back    n/a          n/a          n/a         33        n/a    n/a
+44   GDS, last repair, decap     +0.274       0.0          +0.052      10        0      2,209,776
+45   global route, taken back    n/a          n/a          n/a         92        n/a    n/a
+46   GDS, clean checkout         +0.274       0.0          +0.052      10        0      2,209,776
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -70,6 +86,14 @@ after the last repair, over all modes and corners. Run 31 is the current
 layout. Run 32 ran global routing alone on run 30's clock tree database,
 with routing allowed over the keep-out on the upper metals.
 
+Runs 33 to 45 changed the floorplan for global routing and added the
+decoupling cells and the fill margin (``33_floorplan_decap.rst``). Their
+overflow is global routing's at the end of its stage, after repair. The
+figures of runs 44 and 46 are the sign-off command's after the last repair,
+over all modes and corners (run 44: ``--only timing``; run 46: the whole
+sign-off ``full6``). Run 46 is ``make signoff`` on a clean checkout of
+commit 0ad7a25 and repeats run 44 to the bit; it is the current layout.
+
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
 
@@ -89,6 +113,10 @@ against the core of 3.928 mm2.
   routing, the repair after routing and the GDS.
 * ``30_shift_hold_eco.rst``: runs 30 to 32, hold in the shift mode, the
   reset tree, the last repair and routing over the keep-out.
+* ``33_floorplan_decap.rst``: runs 33 to 45, the floorplan for global
+  routing, the decoupling cells and the fill margin in the last repair.
+* ``fill_margin.rst``: the metal fill's effect on slack.
+* ``views.rst``: the hand-off views and their read-back.
 * ``signoff.rst``: the whole sign-off runs.
 * ``power_ir.rst``: power of the power virus, static IR drop and the grid.
 * ``check_scripts.rst``: the project's own checks, each seen to fail.

@@ -346,3 +346,47 @@ The script prints the table of section 4 and writes ``summary.txt`` (every
 worst path with its nets, in every mode and corner) and ``summary.json``
 to the output folder. On the final layout, ``make fill-timing`` runs it on
 the repaired layout and its fill against the sign-off run of that layout.
+
+11. Final layout
+----------------
+
+The same script ran on the final layout, layout run 46, and its fill against
+sign-off run ``full6`` (``make fill-timing``, with ``--require-met``). Layout
+run 46 repeats layout run 44 with the same database hashes. The grounded fill
+adds 8.0% to the wire capacitance of the signal nets at the typical corner
+(785.1 pF without fill, 848.3 pF with it). The table gives the worst slack
+without fill, which repeats sign-off run ``full6`` in every mode and corner,
+and with the grounded fill.
+
+======  ================  ========  =========  ========  ========  =========  ========  ========  ========
+Mode    Corner            Setup     With fill  Change    Hold      With fill  Change    Wire, su  Wire, ho
+======  ================  ========  =========  ========  ========  =========  ========  ========  ========
+func    slow_1p08V_125C   +0.2745   +0.1749    -0.0996   +0.1839   +0.1979    +0.0140   0.3 %     0.2 %
+func    typ_1p20V_25C     +0.6332   +0.7087    +0.0755   +0.1270   +0.1281    +0.0011   0.4 %     0.4 %
+func    fast_1p32V_m40C   +0.8053   +0.8485    +0.0432   +0.0756   +0.0761    +0.0006   0.6 %     0.5 %
+mbist   slow_1p08V_125C   +0.2745   +0.1749    -0.0996   +0.1839   +0.1979    +0.0140   0.3 %     0.2 %
+mbist   typ_1p20V_25C     +0.6332   +0.7087    +0.0755   +0.1270   +0.1281    +0.0011   0.4 %     0.4 %
+mbist   fast_1p32V_m40C   +0.8053   +0.8485    +0.0432   +0.0756   +0.0761    +0.0006   0.6 %     0.5 %
+shift   slow_1p08V_125C   +5.9838   +5.8113    -0.1725   +0.1811   +0.1477    -0.0334   1.1 %     0.1 %
+shift   typ_1p20V_25C     +9.3260   +9.2239    -0.1021   +0.0871   +0.0647    -0.0224   1.7 %     0.1 %
+shift   fast_1p32V_m40C   +11.0497  +10.9895   -0.0602   +0.0520   +0.0371    -0.0149   2.3 %     0.1 %
+======  ================  ========  =========  ========  ========  =========  ========  ========  ========
+
+Slack is in ns. No setup or hold endpoint is at or below zero with the fill
+in any mode or corner, so ``--require-met`` passed and the target went on.
+The log ends with these lines:
+
+.. code-block:: text
+
+   without fill, extraction and slack repeat sign-off's in every mode and corner
+   with fill, setup and hold are met in every mode and corner
+
+The smallest slack with the fill is hold at +0.0371 ns in ``shift`` at the
+fast corner, on the path from ``hit_in[5]`` through its five hold delay cells
+to ``u_fe.g_chan[5].u_sampler.u_odd_sync.sync_q[0]``. The fill raises the
+wire capacitance of that path by 68.6%, mostly on the pad cell's output net,
+and slows the capture clock more than the data. Setup at the slow corner in
+``func`` and ``mbist`` keeps +0.1749 ns, so the open setup question of
+section 8 is settled for the final layout by this bound, because the real
+fill floats and couples less than the grounded fill. Activ and GatPoly fill
+(40,020 and 66,937 shapes) are still left out, as in section 9.

@@ -226,3 +226,37 @@ The zero-delay runs check connectivity and function only. A hold delay cell
 in a scan path is a plain buffer here, so these runs say nothing of the
 hold margin that the cells were inserted for, which the sign-off timing
 covers.
+
+9. Final netlist of layout run 46
+---------------------------------
+
+The benches of section 8 ran on ``6_final.v`` of the final layout, layout
+run 46, within the sign-off target of sign-off run ``full6``
+(``make netlist-xcheck-final netlist-mbist-final scan-shift-final`` with the
+default folders). Layout run 46 was built from a clean checkout and repeats
+layout run 44 with the same database hashes. Every run passed, as the table
+below shows. Times are wall-clock seconds.
+
+==========================  ==============================  ==============  ========
+Run                         Fault                           Result read     Time (s)
+==========================  ==============================  ==============  ========
+``xcheck``                  none                            n/a             2.7
+``mbist_clean``             none                            0x0001_0000     9.3
+``mbist_fault``             engine 5, ``B_DOUT[17]`` at 1   0x0001_0020     11.9
+``mbist_fault_derand``      macro 12, ``A_DOUT[17]`` at 0   0x0001_1000     7.3
+scan shift and capture      none                            8 chains        23
+==========================  ==============================  ==============  ========
+
+The X check made 3,014 pin checks over 1,495 rises of ``dout_clk`` with no
+unknown or wrong value. ``STATUS`` read 0x0000_2800 after the clean BIST and
+0x0000_3800 after each fault run. The scan run flushed all eight chains with
+no mismatch and met all 100 capture rules.
+
+.. code-block:: text
+
+   FLUSH done after 1356 shift cycles at 6781500
+   CAPTURE 100 of 100 rules met
+   CHAIN 4 length 1228 checked 1398 mismatches 0
+   SCAN SHIFT PASS
+
+The bad-input runs of section 8 were not repeated on this netlist.

@@ -202,9 +202,10 @@ Static IR drop, VSS            0.66%           0.67% (8.00 mV)
 =============================  ==============  ==============
 
 Run 31's figures come from run ``full3``. Its worst drop on both rails sits
-on the clock rib of the third west channel, about (1,035, 1,553) um, and
-``doc/images/ir_map.png`` is drawn from that run's ``ir`` check at the same
-27 mV scale as the maps above. The reset and scan enable trees, the hold
+on the clock rib of the third west channel, about (1,035, 1,553) um. A map
+drawn from that run's ``ir`` check at the same 27 mV scale as the maps above
+was committed first, and ``doc/images/ir_map.png`` now comes from run
+``full6`` (section 9). The reset and scan enable trees, the hold
 chains and the last repair of run 31 left the total within 0.01 mW of run
 29's.
 
@@ -365,9 +366,9 @@ VDD   7.31 mV             9.13 mV                   0.761%   met
 VSS   8.00 mV             10.00 mV                  0.833%   met
 ====  ==================  ========================  =======  ==========
 
-``doc/images/ir_map.png`` is now drawn by the command above from run
-``full5``, at the 27 mV scale of ``ir_map_run22.png``, and replaces the
-picture from run ``full3`` named in section 6. The worst node of each rail is
+The command above drew ``doc/images/ir_map.png`` from run ``full5``, at the
+27 mV scale of ``ir_map_run22.png``. That picture has since been replaced by
+the map of run ``full6`` (section 9). The worst node of each rail is
 marked by a white cross and the trunk start by a cyan one. ``make ir-report``
 writes the text report and the map at its own worst, 8.0 mV, into
 ``build/ir_report``. That map shows VSS highest along the west core edge and
@@ -404,3 +405,117 @@ The following was not measured or rests on assumptions:
   the register clock pins stays with the registers, as in the power check.
 * The activity comes from a run without cell delays, so glitch power is not
   counted. Dynamic drop and decoupling were not analysed.
+
+9. Power virus figures of run full6
+-----------------------------------
+
+Sign-off run ``full6`` ran on the final layout, layout run 46, which was
+built from a clean checkout and repeats layout run 44 with the same database
+hashes. Every figure in this section comes from that run. The report and the
+committed map were made by the command below, which passed every consistency
+check of section 8::
+
+    python3 scripts/ir_report.py build/signoff/rishikesh_sync \
+      build/flow/results/ihp-sg13g2/rishikesh_sync/eco/6_final.def \
+      --png doc/images/ir_map.png --full-scale 27
+
+The table gives the power of the workload by group. The SRAM, clock and pad
+groups equal the power check's macro (101.04 mW), clock (26.38 mW) and pad
+(44.18 mW) figures.
+
+==========================================  =========  ==========  ======
+Group (run ``full6``)                       Cells      mW          Share
+==========================================  =========  ==========  ======
+SRAMs, 12 histogram macros                  12         100.41      39.8%
+SRAM, derandomizer                          1          0.63        0.3%
+Logic, registers                            9,830      74.63       29.5%
+Logic, other cells                          159,576    6.34        2.5%
+Clock tree                                  2,303      26.38       10.4%
+Pads (not on the core rails)                310        44.18       17.5%
+Total                                       172,032    252.57
+Core rails, without the pads                           208.39
+==========================================  =========  ==========  ======
+
+The core draws 173.7 mA per rail at 1.2 V. The table gives each core supply
+pad's current, and the five pads of each rail add up to the core's current.
+
+======================  ======  ==============  =============  ==================
+Pad (run ``full6``)     Side    Bond pad (um)   Current (mA)   At 1.25 times (mA)
+======================  ======  ==============  =============  ==================
+``u_pad_vdd_west``      west    (105, 361)      7.8            9.7
+``u_pad_vdd_south0``    south   (1250, 105)     29.6           37.1
+``u_pad_vdd_south1``    south   (1805, 105)     30.4           37.9
+``u_pad_vdd_east``      east    (2618, 1278)    43.7           54.7
+``u_pad_vdd_north``     north   (1321, 2618)    62.2           77.7
+``u_pad_vss_west``      west    (105, 442)      9.5            11.9
+``u_pad_vss_south0``    south   (917, 105)      27.7           34.6
+``u_pad_vss_south1``    south   (1472, 105)     35.1           43.9
+``u_pad_vss_east``      east    (2618, 1444)    40.6           50.8
+``u_pad_vss_north``     north   (1402, 2618)    60.7           75.9
+======================  ======  ==============  =============  ==================
+
+The north pair carries more than in run ``full5`` (62.2 and 60.7 mA against
+57.6 and 56.9 mA), and 77.7 mA on VDD at 1.25 times the power, against the
+50 mA per pad that the specification plans. The west pair still carries
+less than 10 mA.
+
+The worst points have moved from the third west channel. VDD is now worst at
+a clock buffer of the falling-edge tree at the trunk's top level, and VSS at
+a fill cell beside a clock gate buffer near the west core edge. Both lie
+outside the macro array.
+
+====  ================  =======  ==================  =================================================
+Rail  Drop (``full6``)  Share    Place (um)          What lies there
+====  ================  =======  ==================  =================================================
+VDD   7.39 mV           0.616%   (1356.9, 2157.9)    clock buffer ``clock_falling_5_w2_buf``
+                                                     (sg13g2_buf_8), north of the array
+VSS   8.23 mV           0.686%   (565.9, 1716.1)     fill cell ``FILLER_356_404`` beside the clock
+                                                     buffer ``clkbuf_0_clock_gate_3_w2``
+                                                     (sg13g2_buf_16), 8.23 mV at (566.2, 1715.7),
+                                                     west of the array
+====  ================  =======  ==================  =================================================
+
+The table gives the drop of each histogram macro row. The west macro is the
+worse one in every row on both rails.
+
+===  ========================  ======  ==========  =========  ==========  =========
+Row  Macros, west and east     y (um)  VDD worst   VDD mean   VSS worst   VSS mean
+===  ========================  ======  ==========  =========  ==========  =========
+1    ``g_hist[0]``, ``[6]``    711     5.26 mV     4.99 mV    6.03 mV     5.95 mV
+2    ``g_hist[1]``, ``[7]``    968     6.28 mV     5.91 mV    7.17 mV     6.93 mV
+3    ``g_hist[2]``, ``[8]``    1126    6.34 mV     5.92 mV    7.19 mV     6.91 mV
+4    ``g_hist[3]``, ``[9]``    1383    6.84 mV     6.54 mV    7.69 mV     7.31 mV
+5    ``g_hist[4]``, ``[10]``   1542    6.81 mV     6.55 mV    7.65 mV     7.36 mV
+6    ``g_hist[5]``, ``[11]``   1799    6.61 mV     6.48 mV    7.51 mV     7.31 mV
+===  ========================  ======  ==========  =========  ==========  =========
+
+The ``clk`` pad cell drops 0.13 mV on VDD and 0.08 mV on VSS, and the trunk
+start ``trunk_clock_buf_0`` 3.71 and 4.56 mV. The table gives the drop of
+the root buffers at each level, VDD first and VSS second, with the y origin
+of the level's trunk buffer. Their worst is 8.21 mV and their mean over both
+rails 6.61 mV.
+
+=====  ======  ===============  ===============  ===============
+Level  y (um)  Trunk buffer     West branch      East branch
+=====  ======  ===============  ===============  ===============
+0      541     3.71, 4.56 mV    3.71, 4.22 mV    3.71, 4.28 mV
+1      907     6.03, 6.90 mV    5.48, 6.90 mV    6.02, 6.90 mV
+2      1323    7.23, 8.01 mV    6.71, 8.01 mV    6.71, 8.01 mV
+3      1739    7.16, 8.21 mV    6.98, 8.21 mV    6.98, 8.21 mV
+4      2015    6.80, 7.50 mV    6.45, 7.54 mV    6.45, 7.54 mV
+5      2162    5.84, 6.99 mV    5.85, 6.71 mV    5.86, 6.73 mV
+=====  ======  ===============  ===============  ===============
+
+At 1.25 times the power each rail carries 217.1 mA, and the worst drops
+scale as the table shows. Both stay well within the budget of 2% (24 mV).
+
+====  ==================  ========================  =======  ==========
+Rail  Worst (``full6``)   At 1.25 times the power   Share    Budget 2%
+====  ==================  ========================  =======  ==========
+VDD   7.39 mV             9.24 mV                   0.770%   met
+VSS   8.23 mV             10.28 mV                  0.857%   met
+====  ==================  ========================  =======  ==========
+
+``doc/images/ir_map.png`` is now drawn from run ``full6`` at the 27 mV scale,
+with the worst node of each rail marked in white and the trunk start in cyan.
+The limits listed at the end of section 8 apply to these figures unchanged.

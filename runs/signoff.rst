@@ -212,3 +212,63 @@ The kit's extra DRC rules were not run, and the parasitics of the sign-off
 timing leave the fill out, so the fill's coupling capacitance is not in the
 slack figures. The fill script's own look at fill width, spacing among the
 fill shapes and the 5 um size limit found no fault.
+
+
+5. Run from a clean checkout
+----------------------------
+
+Run ``full6`` is the whole sign-off of ``make signoff`` on a clean checkout
+of commit 0ad7a25, with ``build/`` empty:
+
+::
+
+    git clone <repository> clean && cd clean
+    make signoff SIGNOFF_ARGS=--record
+
+The make built layout run 46 from the RTL (synthesis, placement with the
+scan chains, the clock tree, routing with the decoupling cells, the sign-off
+timing run before the last repair, the fill and its extraction, the last
+repair and the fill again). Every stage's database has the same hash as in
+layout run 44, so the two runs are one layout. The sign-off ran with
+``--record`` and wrote ``runs/signoff.csv``. It ends in SIGNOFF OPEN with
+the mutant check as the only open item:
+
+::
+
+    PASS  slack        57 of 57 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  lvs          24 of 24 items passed
+    PASS  goals        4 of 4 items passed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clean checkout stood where no lock folder lies beside it, so the lock
+check was not applicable in this run. Its figures are setup +0.274 ns
+(slow corner, ``func`` and ``mbist``), hold +0.052 ns (``shift``, fast
+corner), power 252.6 mW, static drop 0.616% on VDD (7.39 mV) and 0.686% on
+VSS (8.23 mV), cell area 958,310 um2 without fill and macros, signal wire
+length 4.88 m, no DRC marker and LVS clean. The DRC check took 27 minutes
+and LVS 32, with the 22,501 decap cells.
+
+The project's own checks ran after it in the same make: the clock report
+(insertion 2.62, 1.66 and 1.14 ns and skew 0.31, 0.21 and 0.16 ns at the
+slow, typical and fast corners), the floorplan check on the placed and the
+routed DEF, the netlist X, MBIST and scan shift simulations on the placed
+and final netlists, the slack with the fill (``--require-met``), the hand-off
+views with their read-back, the pinout check and the IR report. Their
+results are in the records of each (``fill_margin.rst``, ``views.rst``,
+``netlist_simulations.rst``, ``power_ir.rst``). Every one passed: the clock
+report (``CLOCK PASS``), both floorplan checks, the 11 netlist simulations,
+the slack with the fill (smallest +0.175 ns setup and +0.037 ns hold), the
+views' read-back (117 passed, none failed, 4 open at ``spi_cs_n``'s timing
+models), the pinout check (12 of 12 rules) and the IR report (9.24 and
+10.28 mV at 1.25 times the power, within 24 mV). The make ended with exit
+0, because sign-off exits with 0 where every open item is listed in
+``signoff/pending``.

@@ -263,3 +263,52 @@ here, as sign-off checks both on the layout. The models' power tables,
 pin capacitances and transition limits were not compared. The models were
 timed at six ports, not at the hit inputs, ``fc_bcr``, ``fc_cal`` or
 ``rst_n``, whose functional constraints are bounds on asynchronous inputs.
+
+7. Final layout
+---------------
+
+The views were written again from the final layout, layout run 46, and read
+back against sign-off run ``full6`` by ``make views`` within the sign-off
+target. Layout run 46 was built from a clean checkout and repeats layout run
+44 with the same database hashes. The read-back ran every check of section 2
+in 178 s and ended with 117 passed, none failed and 4 open.
+
+.. code-block:: text
+
+   pass  lef       pin rectangles equal to the DEF's           94  [94, 0 nm apart]
+   pass  lef       signal pins with router access points       76 of 76  [all]
+   pass  netlist   instances of the supply netlist             172032  [172032 in the DEF]
+   pass  spef      typ_1p20V_25C total capacitance             785.1 pF against 785.1 pF, +0.0%  [within 5%]
+   117 passed, 0 failed, 4 open
+
+The final netlist with the views' parasitics reproduced sign-off's worst
+slack in every mode and corner to 0.0 ps, as the table below shows.
+``mbist`` gave the same figures as ``func``.
+
+=====  ===============  ==============  ==============  ==============
+Mode   Corner           Setup (ns)      Hold (ns)       Views - sign-off
+=====  ===============  ==============  ==============  ==============
+func   slow_1p08V_125C  +0.2745         +0.1839         0.0 ps
+func   typ_1p20V_25C    +0.6332         +0.1270         0.0 ps
+func   fast_1p32V_m40C  +0.8053         +0.0756         0.0 ps
+shift  slow_1p08V_125C  +5.9838         +0.1811         0.0 ps
+shift  typ_1p20V_25C    +9.3260         +0.0871         0.0 ps
+shift  fast_1p32V_m40C  +11.0497        +0.0520         0.0 ps
+=====  ===============  ==============  ==============  ==============
+
+At ``dout[0]``, ``dout[15]``, ``dout_frame``, ``spi_miso`` and ``spi_mosi``
+every model check at every corner was within 9.3 ps of the netlist. The four
+open items are the ``spi_cs_n`` checks that the read-back lists as open
+(section 4). The table below gives them.
+
+===============  ============  ===============  ===============  =========
+Corner           Port, check   Model (ns)       Netlist (ns)     Apart
+===============  ============  ===============  ===============  =========
+slow_1p08V_125C  spi_cs_n su   +3.1613          +3.1203          +41.0 ps
+slow_1p08V_125C  spi_cs_n ho   +46.6464         +46.7431         -96.6 ps
+typ_1p20V_25C    spi_cs_n ho   +45.9745         +46.0382         -63.7 ps
+fast_1p32V_m40C  spi_cs_n ho   +45.5879         +45.6298         -41.9 ps
+===============  ============  ===============  ===============  =========
+
+The setup check at the typical corner was 19.3 ps apart, within its 20 ps.
+The bad-input runs of section 5 were not repeated on these views.
