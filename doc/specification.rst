@@ -950,7 +950,10 @@ The tree serves about 9,800 flops and 52 macro clock pins. The trunk starts
 at the ``clk`` pad in the middle of the south side and runs straight north
 at the die's middle (x 1,361.5 um), over the east end of the west macro
 column, 51 um west of the gap between the columns. Its buffers stand in the
-south strip, in each of the three logic channels and north of the array. On
+south strip, in each of the three logic channels and north of the array.
+The gap is left to the nets that climb through it: with the trunk in the
+gap's middle, global routing ended with 92 tracks of overflow instead of 10
+(layout runs 47 and 44). On
 its way it feeds each channel of both columns, east and west. At the north edge of the array it branches to
 the readout, to the north strip and to the west strip. The control logic in
 the south strip takes its branch from the foot of the trunk, and the output

@@ -2,16 +2,16 @@
 .. 33_floorplan_decap.rst : floorplan for routing, decap and fill margin
 .. ===========================================================================
 
-Runs 33 to 45: floorplan for routing, decap and the fill margin
+Runs 33 to 47: floorplan for routing, decap and the fill margin
 ===============================================================
 
 Run 31 left 1,243 tracks of overflow after the first global route, and the
 detailed router had to clear it. These runs took the floorplan to a global
 route that ends almost clean, put decoupling cells into the layout and made
 the last repair allow for the metal fill. Runs 33 to 40 went from the
-floorplan to global routing in ``build/flow``, runs 42, 43 and 45 in a
+floorplan to global routing in ``build/flow``, runs 42, 43, 45 and 47 in a
 second flow folder (``build/flow_exp``), and runs 41 and 44 through
-``make gds``. Every layout run is deterministic at its thread count: run 41
+``make gds``. Run 46 is ``make signoff`` on a clean checkout. Every layout run is deterministic at its thread count: run 41
 repeated run 38's global route to the track.
 
 1. Where run 31 overflowed
@@ -95,6 +95,8 @@ Run  Change                                                          First   Fin
 43   soft blockages 20 um deep at the 12 channel mouths (taken back)  16      33
 44   run 42's floorplan through ``make gds``                          11      10
 45   TopMetal1 straps 6 um wide in place of 10 um (taken back)        82      92
+47   run 44's floorplan with the trunk in the middle of the gap       13      92
+     (taken back)
 ===  ==============================================================  ======  =====
 
 The register-file change of run 38 took the channel registers (enable, taps
@@ -124,8 +126,13 @@ run 44 the trunk runs at x 1,361.5 um, the ``clk`` pad's middle, over the
 east end of the west column and 51 um west of the gap, with its buffers in
 the channels there. The clock report and sign-off pass with it (insertion
 2.62 ns, skew 0.31 ns at the slow corner), and the specification, section
-15, describes the tree as built. The hook was left as it is for this layout,
-and the fault is listed.
+15, describes the tree as built. Run 47 repeated run 44's floorplan with the
+hook mended, which put the trunk at x 1,467.7 um in the middle of the gap:
+global routing then ended with 92 tracks of overflow (13 after its first
+pass), against 10 with the trunk at the pad's middle, because the trunk and
+its side buffers take the gap's tracks from the nets that climb through it.
+The hook was left as it is for this layout, and its fault is listed; the
+trunk's place at the pad's middle is the better one on this floorplan.
 
 3. Decoupling cells
 -------------------

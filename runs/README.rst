@@ -62,6 +62,7 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 44   GDS, last repair, decap     +0.274       0.0          +0.052      10        0      2,209,776
 45   global route, taken back    n/a          n/a          n/a         92        n/a    n/a
 46   GDS, clean checkout         +0.274       0.0          +0.052      10        0      2,209,776
+47   global route, taken back    n/a          n/a          n/a         92        n/a    n/a
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -86,7 +87,7 @@ after the last repair, over all modes and corners. Run 31 is the current
 layout. Run 32 ran global routing alone on run 30's clock tree database,
 with routing allowed over the keep-out on the upper metals.
 
-Runs 33 to 45 changed the floorplan for global routing and added the
+Runs 33 to 47 changed the floorplan for global routing and added the
 decoupling cells and the fill margin (``33_floorplan_decap.rst``). Their
 overflow is global routing's at the end of its stage, after repair. The
 figures of runs 44 and 46 are the sign-off command's after the last repair,
@@ -113,7 +114,7 @@ against the core of 3.928 mm2.
   routing, the repair after routing and the GDS.
 * ``30_shift_hold_eco.rst``: runs 30 to 32, hold in the shift mode, the
   reset tree, the last repair and routing over the keep-out.
-* ``33_floorplan_decap.rst``: runs 33 to 45, the floorplan for global
+* ``33_floorplan_decap.rst``: runs 33 to 47, the floorplan for global
   routing, the decoupling cells and the fill margin in the last repair.
 * ``fill_margin.rst``: the metal fill's effect on slack.
 * ``views.rst``: the hand-off views and their read-back.
