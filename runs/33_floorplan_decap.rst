@@ -92,7 +92,8 @@ Run  Change                                                          First   Fin
 41   run 38's floorplan through ``make gds``; stopped at the decap    32      25
      hook (a variable outside its procedure)
 42   west strip starts level with the array's bottom halo             11      10
-43   soft blockages 20 um deep at the 12 channel mouths (taken back)  16      33
+43   soft blockages 20 um deep at the 12 channel mouths (taken        16      33
+     back)
 44   run 42's floorplan through ``make gds``                          11      10
 45   TopMetal1 straps 6 um wide in place of 10 um (taken back)        82      92
 47   run 44's floorplan with the trunk in the middle of the gap       13      92

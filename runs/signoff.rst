@@ -272,3 +272,38 @@ models), the pinout check (12 of 12 rules) and the IR report (9.24 and
 10.28 mV at 1.25 times the power, within 24 mV). The make ended with exit
 0, because sign-off exits with 0 where every open item is listed in
 ``signoff/pending``.
+
+
+6. Release run
+--------------
+
+Run ``full7`` is the whole sign-off of ``make signoff`` on a clean checkout
+of the release commit d57283a, whose ``runs/signoff.csv`` holds the figures
+of ``full6``. The checkout stood beside the locked limits, so the lock check
+ran, and the run was made without ``--record``, so that the ``record`` check
+compared its figures with those of ``full6``. The make built layout run 48,
+whose databases have the same hashes as those of runs 44 and 46.
+
+::
+
+    make signoff
+    PASS  lock         2 of 2 items passed
+    PASS  slack        57 of 57 items passed
+    OPEN  mutants      1 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN rishikesh_sync (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The only open item is the mutant check (25 of 30), listed in
+``signoff/pending``. No run with ``--release`` was made, since that item is
+open and the release bars fail on it. The design is therefore released as
+1.0 from this layout without being signed off.
+
+The project's own checks in the same make repeated those of ``full6`` on the
+same layout: ``CLOCK PASS``, both floorplan checks, the 11 netlist
+simulations, the slack with the fill (``with fill, setup and hold are met in
+every mode and corner``), the views' read-back (117 passed, none failed, 4
+open), the pinout check (12 of 12) and the IR report (within 2% at 1.25
+times the power). The make ended with exit 0.
