@@ -103,8 +103,8 @@ views-build:
 
 # Open: write_timing_model counts the capturing clock's insertion without
 # the early derate in the checks at inputs, so the models give spi_cs_n's
-# recovery 87 ps too much slack at the slow corner (21 ps at the fast one),
-# and its removal too little.
+# recovery 41 ps too much slack at the slow corner and its removal up to
+# 97 ps too little (layout run 46).
 VIEWS_OPEN ?= liberty*spi_cs_n*
 
 VIEWS_CHECK = $(PYTHON) $(VIEWS_ROOT)/scripts/views_check.py --layout $(VIEWS_LAYOUT) \
