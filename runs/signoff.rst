@@ -245,7 +245,7 @@ the mutant check as the only open item:
             note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
     PASS  lvs          24 of 24 items passed
     PASS  goals        4 of 4 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the checkout, so nothing was compared)
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN rishikesh_sync (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
 
