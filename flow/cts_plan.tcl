@@ -63,9 +63,15 @@ repair_clock_inverters
 # Array geometry
 # ----------------------------------------------------------------------------
 
+# The trunk runs straight north from the clk pad, in the middle of the
+# south side, along the core's middle line. On this floorplan that line lies
+# over the east end of the west macro column, 51 um west of the gap between
+# the columns, and leaves the gap's tracks to the nets that climb through it:
+# a trunk in the middle of the gap raised global routing's overflow from 10
+# to 92 tracks (layout runs 44 and 47). The gap's middle is still reported.
 set macro_rows {}
-set west_edge [um [$core xMax]]
-set east_edge [um [$core xMin]]
+set west_edge [um [$core xMin]]
+set east_edge [um [$core xMax]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp {^g_hist} [$inst getName]]} {
     continue
@@ -79,7 +85,10 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_rows [lsort -unique -real -index 0 $macro_rows]
-set trunk_x [expr {($west_edge + $east_edge) / 2.0}]
+set gap_middle [expr {($west_edge + $east_edge) / 2.0}]
+set trunk_x [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+utl::info FLW 759 [format "Clock trunk at x %.2f um; the gap between the columns runs from %.2f to %.2f um (middle %.2f)." \
+  $trunk_x $west_edge $east_edge $gap_middle]
 
 # Trunk levels: the south strip, each logic channel between facing macro
 # rows, north of the array and the north strip. The narrow backs between
