@@ -47,8 +47,15 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins \
 # Metal4 tracks than a narrow one. The TopMetal2 pair is drawn 5.04 um apart
 # because the floorplan check compares in floating point and finds some
 # exact 5 um gaps a hair short.
+#
+# The TopMetal1 pairs start 53 um from the core's west edge, which keeps the
+# pair nearest the west macro column 25 um clear of its halo. At an offset
+# of 10 um a pair stood on the column's west edge, and its via stacks took
+# Metal2 to Metal5 tracks at every row just where the wires between the
+# south strip and the north run past the array's corners (layout runs 66
+# and 67).
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 \
-  -pitch 75.6 -offset 10.0 -extend_to_core_ring
+  -pitch 75.6 -offset 53.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.04 \
   -pitch 37.8 -offset 10.0 -extend_to_core_ring
 

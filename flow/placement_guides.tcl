@@ -63,7 +63,12 @@ proc macro_box {inst} {
 # Registers carry the path of their unit in the flat netlist. Each channel's
 # registers in the register file (enable, taps and their clock gate) join
 # that channel's front end, which alone reads them, so that only the shared
-# write bus runs from the south strip to the front ends.
+# write bus runs from the south strip to the front ends. The record
+# registers of the north channels (24 to 47) join their front ends too: left
+# free, they stood in the band west of the array beside the west channels'
+# records, and every north channel's hits went down the west strip to them
+# and back up to the zero-suppressor, a third of the wires that cross the
+# band (layout runs 44 and 62).
 array set engine_macro {}
 array set unit_of {}
 set unnamed {}
@@ -84,6 +89,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^g_hist\\?\[(\d+)\\?\][./]} $name -> engine]} {
     set unit_of($inst) engine_$engine
   } elseif {[regexp {^u_fe[./]g_chan\\?\[(\d+)\\?\][./]} $name -> channel]} {
+    set unit_of($inst) front_end_$channel
+  } elseif {[regexp {^u_fe[./]record_(fine|hit)\\?\[(\d+)\\?\]} $name -> kind bit] &&
+            [set channel [expr {$kind eq "fine" ? $bit / 3 : $bit}]] >= 24} {
     set unit_of($inst) front_end_$channel
   } elseif {[regexp {^(u_zs|u_packer)[./]} $name]} {
     set unit_of($inst) readout_packer
@@ -139,6 +147,67 @@ for {set pass 0} {$pass < 12} {incr pass} {
     break
   }
 }
+
+# Two groups of the cells that touch more than one unit are placed by rule.
+# The register file's readback multiplexers touch one engine's read data, or
+# the two engines' of one channel, and the register file's select lines.
+# Placed freely, they gathered at the channels' west mouths and led every
+# engine's raw read data out through them; they join the engine, so that a
+# channel sends out the multiplexed bits. Engines 2k and 2k+1 face the same
+# channel. The logic between the front ends' record registers and the
+# zero-suppressor, which touches no other unit, joins the zero-suppressor.
+proc units_touched {inst limit} {
+  upvar 1 unit_of unit_of
+  set units {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > $limit} {
+      continue
+    }
+    foreach pin $pins {
+      set other [$pin getInst]
+      if {[info exists unit_of($other)]} {
+        lappend units $unit_of($other)
+      }
+    }
+  }
+  return [lsort -unique $units]
+}
+
+set left {}
+set readback 0
+foreach inst $unnamed {
+  set units    [units_touched $inst $small_net]
+  set engines  [lmap unit [lsearch -all -inline -regexp $units {^engine_\d+$}] {string range $unit 7 end}]
+  set others   [lsearch -all -inline -not -regexp $units {^engine_\d+$}]
+  set channels [lsort -unique [lmap engine $engines {expr {$engine / 2}}]]
+  if {[llength $channels] == 1 && $others in {{} control}} {
+    set unit_of($inst) engine_[lindex [lsort -integer $engines] 0]
+    incr readback
+  } else {
+    lappend left $inst
+  }
+}
+set unnamed $left
+
+set left {}
+set readout 0
+foreach inst $unnamed {
+  set units [units_touched $inst $small_net]
+  set rest  [lsearch -all -inline -not -regexp $units {^(front_end_\d+|readout_packer)$}]
+  if {"readout_packer" in $units && [llength $rest] == 0} {
+    set unit_of($inst) readout_packer
+    incr readout
+  } else {
+    lappend left $inst
+  }
+}
+set unnamed $left
+utl::info FLW 736 "$readback readback cells joined their engine, $readout cells the zero-suppressor."
 
 array set ::unit_cells {}
 array set unit_area {}
