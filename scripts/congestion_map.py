@@ -62,6 +62,28 @@ def read_report(path):
             for kind, _, _, overflow, *box in entries]
 
 
+def read_end_state(path, report):
+    """Overflow at the end of the route that wrote the report, from the log:
+    (edges, tracks), or None where the router stored no markers (GRT-1279),
+    in which case the report still holds those of an earlier route."""
+    text = Path(path).read_text()
+    name = Path(report).name
+    calls = [m.end() for m in re.finditer(r"^global_route .*-congestion_report_file \S*" + re.escape(name) + r"\b.*$",
+                                          text, re.M)]
+    if not calls:
+        sys.exit(f"{path}: no global route that wrote {name}")
+    tail = text[calls[-1]:]
+    nxt = re.search(r"^global_route ", tail, re.M)
+    tail = tail[:nxt.start()] if nxt else tail
+    over = re.search(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", tail)
+    clean = re.search(r"GRT-1279\] This global route stored no congestion markers", tail)
+    if over and not clean:
+        return int(over.group(1)), int(over.group(2))
+    if clean and not over:
+        return None
+    sys.exit(f"{path}: the end of the route that wrote {name} is not understood")
+
+
 def read_layers(path):
     text = Path(path).read_text()
     tables = text.split("Final congestion report:")
@@ -157,6 +179,14 @@ def main():
     die, core, macros = read_def(args.def_file)
     entries = read_report(args.report)
     layers = read_layers(args.log)
+    end_state = read_end_state(args.log, args.report)
+    if end_state is None:
+        print(f"The route that wrote {Path(args.report).name} ended with no overflow (GRT-1279); "
+              f"the {len(entries)} entries of the report are an earlier route's and are left out.")
+        entries = []
+    elif sum(overflow for _, overflow, _ in entries) != end_state[1]:
+        sys.exit(f"{args.report}: {sum(o for _, o, _ in entries)} tracks of overflow, "
+                 f"the log says {end_state[1]}")
 
     by_area = defaultdict(lambda: [0, 0, 0])
     cells = defaultdict(int)
@@ -167,7 +197,7 @@ def main():
         by_area[area][2] += 1
         cells[box] += overflow
 
-    print("Overflow by layer (final table of the global-route log)")
+    print("Overflow by layer (table of the first full route in the global-route log)")
     for name, total in layers:
         print(f"  {name:<12} {total:>7}")
     print("Overflow by area (congestion report)")
