@@ -113,8 +113,10 @@ at every row, did not lower the overflow.
 Run 44 ends global routing with 10 tracks of overflow in 7 gcells, each one
 or two tracks over: three at the west mouth of the top channel, where a
 TopMetal1 strap pair stands at the array's edge, the others in the west
-strip and over a macro. The target of no overflow is not met, and the
-detailed router cleared the rest (0 violations). The congestion pictures
+strip and over a macro. The target of no overflow is not met here, and the
+detailed router cleared the rest (0 violations); runs 49 to 67 met it (record
+"Runs 49 to 69: the west strip's routes and a global route without
+overflow"). The congestion pictures
 are ``doc/images/congestion_run31.png`` (run 31a) and
 ``doc/images/congestion_run44.png``.
 
@@ -132,8 +134,10 @@ hook mended, which put the trunk at x 1,467.7 um in the middle of the gap:
 global routing then ended with 92 tracks of overflow (13 after its first
 pass), against 10 with the trunk at the pad's middle, because the trunk and
 its side buffers take the gap's tracks from the nets that climb through it.
-The hook was left as it is for this layout, and its fault is listed; the
-trunk's place at the pad's middle is the better one on this floorplan.
+The trunk's place at the pad's middle is the better one on this floorplan.
+Commit e0b6b38 mended the hook: it finds the gap's edges and reports them,
+and places the trunk on the core's middle line by choice. Its clock-tree
+DEF of run 44's floorplan is the same to the byte as runs 44 and 48.
 
 3. Decoupling cells
 -------------------

@@ -63,6 +63,28 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 45   global route, taken back    n/a          n/a          n/a         92        n/a    n/a
 46   GDS, clean checkout         +0.274       0.0          +0.052      10        0      2,209,776
 47   global route, taken back    n/a          n/a          n/a         92        n/a    n/a
+48   GDS, clean checkout         +0.274       0.0          +0.052      10        0      2,209,776
+49   global route, taken back    n/a          n/a          n/a         56        n/a    n/a
+50   global route, taken back    n/a          n/a          n/a         66        n/a    n/a
+51   global route, taken back    n/a          n/a          n/a         25        n/a    n/a
+52   global route, taken back    n/a          n/a          n/a         31        n/a    n/a
+53   global route, taken back    n/a          n/a          n/a         21        n/a    n/a
+54   global route, taken back    n/a          n/a          n/a         25        n/a    n/a
+55   global route, taken back    n/a          n/a          n/a         109       n/a    n/a
+56   global route, taken back    n/a          n/a          n/a         31        n/a    n/a
+57   global route, taken back    n/a          n/a          n/a         10        n/a    n/a
+58   global route, taken back    n/a          n/a          n/a         59        n/a    n/a
+59   global route, taken back    n/a          n/a          n/a         10        n/a    n/a
+60   global route, taken back    n/a          n/a          n/a         43        n/a    n/a
+61   global route, taken back    n/a          n/a          n/a         51        n/a    n/a
+62   global route, taken back    n/a          n/a          n/a         93        n/a    n/a
+63   global route, taken back    n/a          n/a          n/a         107       n/a    n/a
+64   global route, taken back    n/a          n/a          n/a         25        n/a    n/a
+65   global route, taken back    n/a          n/a          n/a         32        n/a    n/a
+66   global route                n/a          n/a          n/a         2         n/a    n/a
+67   global route                n/a          n/a          n/a         0         n/a    n/a
+68   GDS, Metal5 density failed  not kept     not kept     not kept    0         0      not kept
+69   GDS, clean checkout         +0.235       0.0          +0.050      0         0      2,205,095
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -93,7 +115,17 @@ overflow is global routing's at the end of its stage, after repair. The
 figures of runs 44 and 46 are the sign-off command's after the last repair,
 over all modes and corners (run 44: ``--only timing``; run 46: the whole
 sign-off ``full6``). Run 46 is ``make signoff`` on a clean checkout of
-commit 0ad7a25 and repeats run 44 to the bit; it is the current layout.
+commit 0ad7a25 and repeats run 44 to the bit; run 48 repeats it again from
+a clean checkout of the release commit d57283a (sign-off ``full7``).
+
+Runs 49 to 67 looked for what crowds the west strip and took global routing
+to its end without overflow (record "Runs 49 to 69: the west strip's routes
+and a global route without overflow"); their overflow
+is global routing's at the end of its stage. Runs 68 and 69 are
+``make signoff`` on clean checkouts of commits b3e2d11 and 32e2640 with run
+67's floorplan, and their figures are those of the whole sign-off runs
+``full8`` and ``full9``. Run 68 failed DRC on the global Metal5 density,
+which the fill of commit 32e2640 mends; run 69 is the current layout.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -116,6 +148,9 @@ against the core of 3.928 mm2.
   reset tree, the last repair and routing over the keep-out.
 * ``33_floorplan_decap.rst``: runs 33 to 47, the floorplan for global
   routing, the decoupling cells and the fill margin in the last repair.
+* ``49_west_strip_routing.rst``: runs 49 to 69, the routes across the west
+  strip and a global route without overflow; ``patches/`` holds the change
+  of each of runs 49 to 66.
 * ``fill_margin.rst``: the metal fill's effect on slack.
 * ``views.rst``: the hand-off views and their read-back.
 * ``signoff.rst``: the whole sign-off runs.

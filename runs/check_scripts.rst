@@ -43,6 +43,10 @@ kept.
        ``spi_miso`` pad
      - ``PINOUT FAIL: 94 pads, 4 of 13 rules not met`` and ``PINOUT FAIL:
        93 pads, 6 of 13 rules not met``, exit 1
+   * - ``scripts/congestion_map.py``
+     - run 44's congestion report with its last entry removed, and the
+       global-route log pointed at it
+     - ``9 tracks of overflow, the log says 10``, exit 1
 
 Note that ``check_setup`` alone did not notice the missing hit-input bounds:
 it judges endpoints, and a synchronizer's first flop is a clocked endpoint

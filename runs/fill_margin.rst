@@ -390,3 +390,29 @@ and slows the capture clock more than the data. Setup at the slow corner in
 section 8 is settled for the final layout by this bound, because the real
 fill floats and couples less than the grounded fill. Activ and GatPoly fill
 (40,020 and 66,937 shapes) are still left out, as in section 9.
+
+
+12. Layout run 69
+-----------------
+
+The same script ran on layout run 69 and its fill against sign-off run
+``full9`` (``make fill-timing`` with ``--require-met`` within
+``make signoff`` on a clean checkout of commit 32e2640). Its Metal5 fill
+has bars no wider than 1.2 um since that commit.
+
+.. code-block:: text
+
+   mode   corner                setup  with fill   change       hold  with fill   change
+   func   fast_1p32V_m40C      0.8008     0.8399  +0.0391     0.0763     0.0799  +0.0036
+   func   slow_1p08V_125C      0.2350     0.0836  -0.1514     0.1962     0.2133  +0.0171
+   func   typ_1p20V_25C        0.6421     0.6888  +0.0467     0.1339     0.1407  +0.0068
+   shift  fast_1p32V_m40C     11.0465    10.9874  -0.0591     0.0497     0.0226  -0.0271
+   shift  slow_1p08V_125C      5.9752     5.8017  -0.1735     0.1962     0.1398  -0.0563
+   without fill, extraction and slack repeat sign-off's in every mode and corner
+   with fill, setup and hold are met in every mode and corner
+
+``mbist`` gave the same figures as ``func``. The smallest slack with the
+fill is hold at +0.0226 ns in ``shift`` at the fast corner, on the path from
+``hit_in[16]`` through its five hold delay cells to its sampler; the fill
+raises that path's wire capacitance by 55.1%. Setup in ``func`` and
+``mbist`` at the slow corner keeps +0.0836 ns with the fill.

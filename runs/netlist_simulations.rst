@@ -260,3 +260,15 @@ no mismatch and met all 100 capture rules.
    SCAN SHIFT PASS
 
 The bad-input runs of section 8 were not repeated on this netlist.
+
+
+10. Final netlist of layout run 69
+----------------------------------
+
+The same runs repeated on the final netlist of layout run 69, within
+``make signoff`` on a clean checkout of commit 32e2640 (sign-off run
+``full9``): the X check, the clean MBIST and the two runs with forced
+faults on the placed and final netlists, and the scan shift of the placed
+and final netlists. Every run passed; the scan runs flushed all eight
+chains (1,227 and 1,228 flops) with no mismatch. The bad-input runs of
+section 6 were not repeated on this netlist.

@@ -519,3 +519,39 @@ VSS   8.23 mV             10.28 mV                  0.857%   met
 ``doc/images/ir_map.png`` is now drawn from run ``full6`` at the 27 mV scale,
 with the worst node of each rail marked in white and the trunk start in cyan.
 The limits listed at the end of section 8 apply to these figures unchanged.
+
+
+10. Power virus figures of run full9
+------------------------------------
+
+Sign-off run ``full9`` ran on layout run 69, the final layout since commit
+32e2640, and ``scripts/ir_report.py`` read it in the same make.
+
+==============================  ========  =========
+Group (run ``full9``)           Cells     mW
+==============================  ========  =========
+SRAM, histogram                 12        100.41
+SRAM, derandomizer              1         0.63
+Logic, registers                9,830     74.18
+Logic, other cells              155,826   5.64
+Clock tree                      2,324     25.61
+Pads                            310       44.17
+Total                           168,303   250.64
+Core rails (without pads)                 206.46
+==============================  ========  =========
+
+======  =========  ==========  ===========  =========  =========
+Rail    West (mA)  South 0     South 1      East       North
+======  =========  ==========  ===========  =========  =========
+VDD     8.1        29.7        29.5         43.7       61.1
+VSS     9.7        28.8        33.7         37.9       61.9
+======  =========  ==========  ===========  =========  =========
+
+The worst static drop is 7.99 mV (0.666%) on VDD at (472.3, 1440.2) um, by
+the rib's clock buffer ``clkbuf_4_5__f_clock_rib_2_w2`` in the west strip,
+and 8.28 mV (0.690%) on VSS at (686.4, 1383.5) um, by
+``clkbuf_2_4_0_clock_rib_2_w2``, both outside the array to the west. At
+1.25 times the power they become 9.98 mV (0.832%) and 10.35 mV (0.863%),
+within the budget of 2% (24 mV). ``doc/images/ir_map.png`` is now drawn
+from run ``full9``. The north pads still carry more than the 50 mA a pad
+that the specification plans.

@@ -4,17 +4,17 @@ rishikesh_sync,bench_packer_hits_per_cycle,3
 rishikesh_sync,bench_workload_cycles,20036
 rishikesh_sync,bench_workload_end_ns,150985
 rishikesh_sync,bench_workload_start_ns,8391
-rishikesh_sync,cell_area_um2,958310
+rishikesh_sync,cell_area_um2,953629
 rishikesh_sync,core_area_um2,3.92753e+06
 rishikesh_sync,die_area_um2,7.41473e+06
-rishikesh_sync,excepted_endpoints,2212
+rishikesh_sync,excepted_endpoints,2116
 rishikesh_sync,exceptions,28
-rishikesh_sync,hold_slack_ns,0.051975
+rishikesh_sync,hold_slack_ns,0.049676
 rishikesh_sync,max_delays_ns,13.102
 rishikesh_sync,multicycles,-1
 rishikesh_sync,period_ns,7.102
-rishikesh_sync,power_mw,252.574
-rishikesh_sync,setup_slack_ns,0.274472
+rishikesh_sync,power_mw,250.638
+rishikesh_sync,setup_slack_ns,0.235039
 rishikesh_sync,synth_cells,28804
-rishikesh_sync,timed_endpoints,94129
-rishikesh_sync,wire_length_um,4.87842e+06
+rishikesh_sync,timed_endpoints,94133
+rishikesh_sync,wire_length_um,4.05577e+06

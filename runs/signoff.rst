@@ -307,3 +307,63 @@ simulations, the slack with the fill (``with fill, setup and hold are met in
 every mode and corner``), the views' read-back (117 passed, none failed, 4
 open), the pinout check (12 of 12) and the IR report (within 2% at 1.25
 times the power). The make ended with exit 0.
+
+
+7. Runs on the floorplan without global-route overflow
+------------------------------------------------------
+
+Runs ``full8`` and ``full9`` are the whole sign-off of ``make signoff`` on
+clean checkouts of commits b3e2d11 and 32e2640, with ``--record``, beside the
+locked limits. Both built the floorplan of layout run 67, whose global
+routing ends with no overflow (record "Runs 49 to 69: the west strip's
+routes and a global route without overflow"), as layout runs 68 and 69.
+
+``full8`` (layout run 68) ended in SIGNOFF FAIL with 27 checks passed: the
+fill had taken Metal5 to 61.16% of the die, over the 60% of rule M5.k.
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1548 s
+            fail rule/M5.k: 1 of '5.17. M5.k: Max. global Metal5 density [%]: 60.00.' at (1361.50, 1361.50) in rishikesh_sync
+    PASS  lvs          24 of 24 items passed, 1919 s
+    SIGNOFF FAIL rishikesh_sync (not signed off): 27 passed; failed: drc; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Commit 32e2640 gives Metal5 fill bars no wider than 1.2 um. ``full9``
+(layout run 69) ends in SIGNOFF OPEN with the mutant check as its only open
+item, and wrote its figures to ``runs/signoff.csv``:
+
+::
+
+    make signoff SIGNOFF_ARGS=--record
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        57 of 57 items passed, 186 s
+    PASS  power        4 of 4 items passed, 478 s
+    PASS  routing      6 of 6 items passed, 586 s
+    PASS  ir           2 of 2 items passed, 733 s
+    OPEN  mutants      1 of 2 items passed, 1029 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 1611 s
+    PASS  lvs          24 of 24 items passed, 2073 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.235 ns (slow corner, ``func`` and ``mbist``, from the
+synchronized reset to the enable of a north channel's clock gate), hold
++0.050 ns (``shift``, fast corner), power 250.6 mW (206.5 mW without the
+pads), static drop 0.666% on VDD (7.99 mV) and 0.690% on VSS (8.28 mV),
+cell area 953,629 um2 without fill and macros, signal wire length 4.06 m
+(4.88 m in ``full6``), no router violation, no DRC marker with Metal5 at
+55.1% of the die, and LVS clean with 23,257 decap cells.
+
+The project's own checks ran after it in the same make, and every one
+passed: the clock report (insertion 2.574, 1.638 and 1.137 ns and skew
+0.293, 0.210 and 0.179 ns at the slow, typical and fast corners,
+``CLOCK PASS``), the floorplan check on the placed and the routed DEF (core
+utilization 54.1% placed, 56.0% routed), the 11 netlist simulations on the
+placed and final netlists (X, MBIST clean and with forced faults, scan shift
+of all eight chains), the slack with the fill (smallest +0.084 ns setup and
++0.023 ns hold), the views' read-back (117 passed, none failed, 4 open at
+``spi_cs_n``'s timing models), the pinout check (12 of 12 rules) and the IR
+report (9.98 and 10.35 mV at 1.25 times the power, within 24 mV). The make
+took 69 minutes on 8 threads.
