@@ -13,7 +13,7 @@ Findings P1 to P5 come from a second review of the same architecture. Each of
 them holds for the architecture and is fixed in the design as specified in
 the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
 from reading the RTL against the specification, from the testbench and from
-the placed layout; each was fixed in the RTL. Findings L7 to L12 come from
+the placed layout; each was fixed in the RTL. Findings L7 to L13 come from
 the routed layout and its sign-off runs, and were fixed in the flow or are
 listed as open.
 
@@ -273,7 +273,7 @@ covers it.
      - Port nets kept out of routing, a 110 um column gap, the array 80 um
        clear of the keep-out, each channel's registers with its front end
        and the west strip above the array's bottom (specification, section
-       14.2). 10 tracks in 7 gcells remain, listed as open.
+       14.2). 10 tracks in 7 gcells remained (finding L13).
      - layout runs 33 to 45
    * - L10
      - Sign-off extracts the DEF, which holds no metal fill. With the fill as
@@ -301,6 +301,21 @@ covers it.
        stays within its limit, and the integration notes give each pad's
        current.
      - IR report of sign-off run full6
+   * - L13
+     - Global routing still left 10 tracks of overflow (layout run 44). The
+       band between the west strip and the array carried 3.1 tracks a
+       micron against about 3.2 free: the north channels' record registers
+       stood there, so a third of the wires across the west strip served
+       the north channels; the readback multiplexers stood at the channels'
+       west mouths with every engine's raw read data; and a TopMetal1 strap
+       pair's via stacks stood on the west column's edge.
+     - risk to routing
+     - The north channels' records join their front ends, the readback
+       multiplexers their engine and the logic between the records and the
+       zero-suppressor the zero-suppressor; the TopMetal1 pairs start 53 um
+       from the core's edge (specification, sections 14.2 and 16.2).
+       Global routing ends with no overflow.
+     - layout runs 49 to 69
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
 script and power and IR run follow the first layout. R4 and the netlist part

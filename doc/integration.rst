@@ -14,10 +14,10 @@ The die is 2,723 um square with 94 pads, and every pad's place is given in
 the Rishikesh-SYNC pinout. The ports and registers are given in the
 Rishikesh-SYNC interface.
 
-The layout figures below come from the final layout, layout run 46, and its
-whole sign-off run ``full6``, which ended in SIGNOFF OPEN with 27 checks
-passed and one item open (section 8). Layout run 46 was built from a clean
-checkout and repeats layout run 44 with the same database hashes.
+The layout figures below come from the final layout, layout run 69, and its
+whole sign-off run ``full9``, which ended in SIGNOFF OPEN with 28 checks
+passed and one item open (section 8). Layout run 69 was built by
+``make signoff`` from a clean checkout of commit 32e2640.
 
 
 1. Supplies and power-up
@@ -86,22 +86,22 @@ runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
 corner. The tree compensates for this at the falling-edge samplers (the
 Rishikesh-SYNC specification, section 11.3), so the board need not.
 
-The clock tree's figures on layout run 46 (``make clock-report``) are given
+The clock tree's figures on layout run 69 (``make clock-report``) are given
 below. They are measured from the ``clk`` pad pin to each of the 9,775 sinks
 at its active edge, against limits of 3.5 ns of insertion and 0.6 ns of skew.
 
 ==========================  ==============  ==============  ==============
 Figure                      Slow corner     Typical         Fast corner
 ==========================  ==============  ==============  ==============
-Insertion delay             2.623 ns        1.656 ns        1.135 ns
-Skew over all sinks         0.308 ns        0.209 ns        0.160 ns
+Insertion delay             2.574 ns        1.638 ns        1.137 ns
+Skew over all sinks         0.293 ns        0.210 ns        0.179 ns
 ==========================  ==============  ==============  ==============
 
-The output registers are within 0.006 ns of each other at the slow corner
-(layout run 46). On layout run 31 the hit inputs reached their first sampler
+The output registers are within 0.005 ns of each other at the slow corner
+(layout run 69). On layout run 31 the hit inputs reached their first sampler
 stages 4.57 to 5.03 ns after their pads at the slow corner, a spread of
 0.46 ns over the 96 stages, which adds to the error of each slot boundary.
-This spread was not measured again on layout run 46.
+This spread was not measured again on layout runs 46 and 69.
 
 
 3. Outputs and board load
@@ -114,21 +114,21 @@ with matched lengths, since board skew reduces the 5.60 ns of setup and hold at 
 window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
 Rishikesh-SYNC interface, section 4.2.
 
-The table below gives what sign-off run ``full6`` left of each output budget
+The table below gives what sign-off run ``full9`` left of each output budget
 at 10 pF. The late margin is the setup slack against the budget, and the
 early margin the hold slack.
 
 ================================================  ==============  ==============
 Budget                                            Slow corner     Fast corner
 ================================================  ==============  ==============
-``dout``, ``dout_frame``, late against +1.5 ns    +0.274 ns       +0.805 ns
-``dout``, ``dout_frame``, early against -1.5 ns   +0.790 ns       +0.981 ns
-``spi_miso``, 10 ns to the pad                    +2.441 ns       +6.675 ns
+``dout``, ``dout_frame``, late against +1.5 ns    +0.290 ns       +0.801 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.755 ns       +1.003 ns
+``spi_miso``, 10 ns to the pad                    +2.382 ns       +6.657 ns
 ================================================  ==============  ==============
 
 A load above 10 pF is not covered by sign-off. The pads' delay tables reach
 15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
-that line, and at the slow corner 0.27 ns of extra delay already leaves the
+that line, and at the slow corner 0.29 ns of extra delay already leaves the
 window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
 so it cannot share a line with another SPI slave.
 
@@ -139,19 +139,20 @@ so it cannot share a line with another SPI slave.
 The SPI format and its pin timing are given in the Rishikesh-SYNC
 interface, section 5. The budgets count from the ``spi_sclk`` edge at its
 pad, where the master sees it. The table below gives the margins that
-sign-off run ``full6`` left on the SPI pins at the slow corner, where each
+sign-off run ``full9`` left on the SPI pins at the slow corner, where each
 is smallest.
 
 ============================================  ====================
 Path                                          Margin
 ============================================  ====================
-``spi_miso`` to its pad, 10 ns budget         +2.441 ns (setup)
-``spi_cs_n`` rise to the ``spi_miso`` flop    +3.03 ns (recovery)
+``spi_miso`` to its pad, 10 ns budget         +2.382 ns (setup)
+``spi_cs_n`` rise to the ``spi_miso`` flop    +3.15 ns (recovery)
 ``spi_mosi`` to the SPI flops                 +49.4 ns (setup)
 ============================================  ====================
 
-The spread of the ``spi_sclk`` tree over its 99 sinks is 0.67 ns at the
-slow corner (``full6``).
+The spread of the ``spi_sclk`` tree over its 99 sinks was 0.67 ns at the
+slow corner in ``full6`` (layout run 46); it was not measured again on
+layout run 69.
 
 The spacing of requests in ``clk`` cycles matters where ``clk`` pauses. The
 host then follows the rules of the Rishikesh-SYNC specification, section
@@ -166,19 +167,19 @@ host then follows the rules of the Rishikesh-SYNC specification, section
 
 Scan replaces every flip-flop of the chip. The SRAM macros are not on the
 chains and are tested by the memory BIST through SPI. The table below gives
-the eight chains of layout run 46, read from the layout flow's chain report. Every
+the eight chains of layout run 69, read from the layout flow's chain report. Every
 chain has one lockup latch ahead of its falling-edge flops.
 
 =====  ===============  ===========  ======  ==================
 Chain  Scan input       Scan output  Flops   Falling-edge flops
 =====  ===============  ===========  ======  ==================
-0      ``hit_in[0]``    ``dout[0]``  1,227   6
-1      ``hit_in[1]``    ``dout[1]``  1,228   14
+0      ``hit_in[0]``    ``dout[0]``  1,227   8
+1      ``hit_in[1]``    ``dout[1]``  1,228   12
 2      ``hit_in[2]``    ``dout[2]``  1,228   8
-3      ``hit_in[3]``    ``dout[3]``  1,228   6
-4      ``hit_in[24]``   ``dout[4]``  1,228   44
-5      ``hit_in[25]``   ``dout[5]``  1,228   9
-6      ``hit_in[26]``   ``dout[6]``  1,228   5
+3      ``hit_in[3]``    ``dout[3]``  1,228   8
+4      ``hit_in[24]``   ``dout[4]``  1,228   42
+5      ``hit_in[25]``   ``dout[5]``  1,228   11
+6      ``hit_in[26]``   ``dout[6]``  1,228   3
 7      ``hit_in[27]``   ``dout[7]``  1,227   6
 =====  ===============  ===========  ======  ==================
 
@@ -218,31 +219,31 @@ sampled at the next one. The clock tree reaches the flops 2.3 to 2.8 ns
 after the pad at the slow corner, so every input that a flop samples in test
 mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
 pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
-``fc_cal`` and ``spi_mosi`` (layout run 46). ``rst_n`` has none, because it
+``fc_cal`` and ``spi_mosi`` (layout runs 46 and 69). ``rst_n`` has none, because it
 is held high.
 
 The table below gives the hold margin that the chains leave at the window's
-0 ns edge, from the shift mode of sign-off run ``full6``.
+0 ns edge, from the shift mode of sign-off run ``full9``.
 
 ======================  ==============  ==============
 Input                   Slow corner     Fast corner
 ======================  ==============  ==============
-Hit inputs, worst       +0.181 ns       +0.052 ns
-``fc_bcr``              +1.570 ns       +0.563 ns
-``fc_cal``              +0.951 ns       +0.373 ns
-``scan_en``             +2.316 ns       +0.920 ns
+Hit inputs, worst       +0.234 ns       +0.059 ns
+``fc_bcr``              +1.124 ns       +0.442 ns
+``fc_cal``              +0.793 ns       +0.324 ns
+``scan_en``             +2.054 ns       +0.779 ns
 ======================  ==============  ==============
 
-The margin on the hit inputs is thin (``hit_in[5]`` is the worst). An input
-edge that reaches its pad more than 0.05 ns before the ``clk`` edge at the
+The margin on the hit inputs is thin (``hit_in[16]`` is the worst). An input
+edge that reaches its pad more than 0.06 ns before the ``clk`` edge at the
 fast corner can be taken by that edge. The tester should therefore place its input edges well inside the
 window, for example 5 ns after the ``clk`` edge. The setup margins were
-taken with the edge at 10 ns, and the smallest of them, 7.50 ns on
-``scan_en`` at the slow corner (``full6``), grows by the same 5 ns.
+taken with the edge at 10 ns, and the smallest of them, 8.34 ns on
+``scan_en`` at the slow corner (``full9``), grows by the same 5 ns.
 
 Outputs change after a rising edge and are valid from 10 ns before the next
 one. The scan outputs meet this with over 28 ns to spare at the slow corner
-(``full6``).
+(``full9``).
 
 
 6. South-west keep-out
@@ -255,7 +256,7 @@ The south-west corner of the core, 250 × 250 um, is kept free for a
 radiation and process monitor. In die coordinates it spans x = 370.08 to
 620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
 and a routing obstruction on every metal. It has no cells, no macros and no
-power grid (floorplan check on the routed DEF of layout run 46), and no
+power grid (floorplan check on the routed DEF of layout run 69), and no
 routing crosses it.
 
 6.2 Power grid and ring around it
@@ -267,7 +268,7 @@ its VDD line (16 um) 26 to 42 um from it, on TopMetal1 along the west edge
 and on TopMetal2 along the south edge. The ring does not step round the
 keep-out inside the core. The table below gives the nearest supply wires on
 each edge of the keep-out, with the strap pitch in parentheses. These gaps
-were measured on layout run 31 and were not measured again on layout run 46.
+were measured on layout run 31 and were not measured again on layout runs 46 and 69.
 Every strap line is 10 um wide.
 
 =======  ==============================================  ===============
@@ -307,59 +308,61 @@ sides, with the 48 hit inputs, have no IO supply pad, and their pads take
 the IO supply through the abutted pad ring from the other sides. IOVDD and
 IOVSS feed no core cell or macro.
 
-The pads take 44.2 mW of the power virus's 252.6 mW at the typical corner
-with 10 pF loads (``full6``). The static IR drop of the core supply under
-the power virus is 0.616% (7.39 mV) on VDD and 0.686% (8.23 mV) on VSS
-(``full6``), against the specification's 1.6%. At 1.25 times the power the
-drops become 0.770% and 0.857%, within the budget of 2%. That analysis
+The pads take 44.2 mW of the power virus's 250.6 mW at the typical corner
+with 10 pF loads (``full9``). The static IR drop of the core supply under
+the power virus is 0.666% (7.99 mV) on VDD and 0.690% (8.28 mV) on VSS
+(``full9``), against the specification's 1.6%. At 1.25 times the power the
+drops become 0.832% and 0.863%, within the budget of 2%. That analysis
 leaves out the pads' own current and the IO supply, so neither the drop on
 IOVDD and IOVSS nor the noise of outputs switching together was analysed.
 
-The core draws 173.7 mA per rail. The table below gives each core supply
-pad's share from the IR report of sign-off run ``full6``. The north pads
+The core draws 172.1 mA per rail. The table below gives each core supply
+pad's share from the IR report of sign-off run ``full9``. The north pads
 carry more than the 50 mA per pad that the specification plans, so their
 bond wires should be kept short.
 
 =======  ============  ============  ============  ============  ============
 Rail     West (mA)     South 0 (mA)  South 1 (mA)  East (mA)     North (mA)
 =======  ============  ============  ============  ============  ============
-VDD      7.8           29.6          30.4          43.7          62.2
-VSS      9.5           27.7          35.1          40.6          60.7
+VDD      8.1           29.7          29.5          43.7          61.1
+VSS      9.7           28.8          33.7          37.9          61.9
 =======  ============  ============  ============  ============  ============
 
-The core holds 22,501 ``sg13g2_decap_8`` cells, 798.8 pF between VDD and
-VSS at 35.5 fF a cell (layout run 46).
+The core holds 23,257 ``sg13g2_decap_8`` cells, 825.6 pF between VDD and
+VSS at 35.5 fF a cell (layout run 69).
 
 
 8. Known limits
 ===============
 
-The design is not signed off. Sign-off run ``full6`` ended in SIGNOFF OPEN
-with 27 checks passed and one item open. The mutant check caught 25 of 30
-mutants against 85%, and the five survivors change nothing at the pins (run
-record "Mutants that survive the testbench"). The checks lock, frozen,
-rebuilt, levels, faults and record did not apply to that run, and lock
-compared nothing because the clean checkout had no lock folder beside it.
-Setup slack is +0.274 ns and hold slack +0.052 ns, DRC and LVS are clean,
+The design is not signed off. Sign-off run ``full9`` ended in SIGNOFF OPEN
+with 28 checks passed, the lock check among them, and one item open. The
+mutant check caught 25 of 30 mutants against 85%, and the five survivors
+change nothing at the pins (run record "Mutants that survive the
+testbench"). The checks frozen, rebuilt, levels and faults did not apply to
+that run, and record wrote the run's figures rather than comparing them.
+Setup slack is +0.235 ns and hold slack +0.050 ns, DRC and LVS are clean,
 and the routing check passed.
 
 The figures above carry the limits below.
 
 * The sign-off parasitics leave the metal fill out. The project's fill
   check bounds its coupling by timing the fill as grounded shapes, and every
-  slack stays met with it (smallest setup +0.175 ns, smallest hold
-  +0.037 ns in the shift mode).
-* The thinnest margins of ``full6`` are hold at +0.052 ns in the shift mode
-  (``hit_in[5]``, section 5.3) and +0.076 ns in the functional mode (an SRAM
-  BIST address pin), both at the fast corner, and setup at +0.274 ns (the
-  ``dout`` late budget) and recovery of ``rst_n`` at +0.783 ns, both at the
-  slow corner.
-* Global routing of layout run 46 left 10 tracks of overflow in 7 gcells
-  (1,243 in layout run 31). The routing check and DRC of sign-off run
-  ``full6`` passed.
+  slack stays met with it (smallest setup +0.084 ns, smallest hold
+  +0.023 ns in the shift mode, layout run 69).
+* The thinnest margins of ``full9`` are hold at +0.050 ns in the shift mode
+  (a scan input of the register file's read data) and +0.076 ns in the
+  functional mode (an SRAM BIST address pin), both at the fast corner, and
+  setup at +0.235 ns (the synchronized reset to the enable of a north
+  channel's clock gate) and +0.290 ns (the ``dout`` late budget), both at
+  the slow corner.
+* Global routing of layout run 69 ends with no overflow (10 tracks in
+  layout run 46, 1,243 in layout run 31). The routing check and DRC of
+  sign-off run ``full9`` passed.
 * The timing models of the hand-off views differ from the flat timing of
-  the final netlist by up to 97 ps at the ``spi_cs_n`` recovery and removal
-  checks (read-back of the views of layout run 46), against 20 ps elsewhere.
+  the final netlist by up to 50 ps at the ``spi_cs_n`` recovery and removal
+  checks (read-back of the views of layout run 69; up to 97 ps on layout run
+  46), against 20 ps elsewhere.
 * The kit's extra DRC rules were not run, and 1,034 markers where a bond pad
   meets its pad cell lie inside black boxes and were not counted.
 * The antenna check could not judge the inputs of the bond pads and of

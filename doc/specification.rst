@@ -886,7 +886,10 @@ the array's ends. The table below derives the array's place and sizes.
   engines 6 to 11 from south to north, which serve the north channels.
 - Each engine's logic (input staging, read-modify-write pipeline and BIST
   collar) is placed in the half of the channel at its macro's pin edge, with
-  the read-data register at the ``A_DOUT`` pins.
+  the read-data register at the ``A_DOUT`` pins. The register file's readback
+  multiplexer of an engine's read data stands with the engine, so that each
+  channel sends the multiplexed bits to the south strip rather than every
+  engine's raw read data.
 - The samplers and delay lines of channels 0 to 23 form a strip 173.6 um deep
   along the west core edge, from the level of the array's bottom halo to the
   north edge. The band above the keep-out stays free for the wires that turn
@@ -895,13 +898,18 @@ the array's ends. The table below derives the array's place and sizes.
   173.7 um deep along the north edge. Each channel takes a slice in pad
   order, with its registers of the register file (enable, taps and their
   clock gate), so that only the shared write bus runs from the south strip
-  to the strips. The hit streams of each engine (4 bits a cycle) run to the
+  to the strips. A north channel's slice also holds its registers of the
+  front end's crossing record: placed with the west channels' records, in
+  the band between the west strip and the array, they sent every north
+  channel's hits down the west strip and back up to the zero-suppressor
+  (layout runs 44 and 62). The hit streams of each engine (4 bits a cycle) run to the
   array through the pipeline register of section 3.
 - The readout is in the north-east. The derandomizer macro lies under the
   north strip, 20 um from the east edge, in R0 with its pin edge facing
   south, and its logic in the 80 um below it. The zero-suppressor and packer
   sit west of it, between the west strip and the derandomizer and between
-  the array and the north strip.
+  the array and the north strip, with the logic between the front ends'
+  records and the zero-suppressor.
 - The output registers and their clock branch run along the east core edge,
   in the east margin, each at its pad.
 - The SPI slave, register file, MBIST sequencer and reset synchronizers sit
@@ -913,12 +921,14 @@ the array's ends. The table below derives the array's place and sizes.
 - Decoupling cells (``sg13g2_decap_8``, 35.5 fF between VDD and VSS at the
   typical corner) take the middle half of each free gap in the engines'
   channels, the front-end strips, the control strip and around the clock
-  root, before detailed routing. Layout run 44 placed 22,501 of them,
-  798.8 pF (section 16.2).
+  root, before detailed routing. Layout run 69 placed 23,257 of them,
+  825.6 pF (section 16.2).
 
-Global routing of layout run 44 ends with 10 tracks of overflow in 7 gcells,
-from 1,243 in layout run 31; layout run record "Floorplan for routing and
-decap" gives the steps. The routed core utilization is 56.1% without the
+Global routing of layout run 69 ends with no overflow, from 1,243 tracks in
+layout run 31 and 10 in layout run 44; the layout run records "Runs 33 to
+47: floorplan for routing, decap and the fill margin" and "Runs 49 to 69:
+the west strip's routes and a global route without overflow" give the
+steps. The routed core utilization of layout run 69 is 56.0% without the
 decap and filler cells.
 
 14.3 Pad order
@@ -1009,8 +1019,12 @@ listed below.
   lines are wider than the straps because the ring carries the west pads'
   current round the keep-out, which has no grid.
 - TopMetal1 vertical straps in VDD and VSS pairs every 75.6 um (20 rows),
-  and TopMetal2 horizontal straps in pairs every 37.8 um, lines 10 um wide
-  and 5 um apart.
+  the first 53 um from the core's west edge, and TopMetal2 horizontal straps
+  in pairs every 37.8 um, lines 10 um wide and 5 um apart. The TopMetal1
+  offset keeps the pair nearest the west macro column 25 um clear of its
+  halo: the via stacks of a pair on the column's edge took Metal2 to Metal5
+  tracks where the wires between the south strip and the north pass the
+  array's corners (layout runs 66 and 67).
 - A Metal5 macro grid of horizontal straps, 2 um wide every 20 um, across the
   vertical Metal4 supply pins of each SRAM, joined to the TopMetal1 straps
   above.
@@ -1018,12 +1032,12 @@ listed below.
   TopMetal1 straps through stacks of at most 10 cuts.
 - No grid, ring or strap over the keep-out.
 - Decoupling cells between the rails in the channels, the front-end strips,
-  the control strip and around the clock root (section 14.2): 22,501
-  ``sg13g2_decap_8`` cells, 798.8 pF in layout run 44. Their capacitance,
+  the control strip and around the clock root (section 14.2): 23,257
+  ``sg13g2_decap_8`` cells, 825.6 pF in layout run 69. Their capacitance,
   35.5 fF a cell (17.9 fF for ``sg13g2_decap_4``), comes from an AC
   simulation of the kit's cell netlist at 1.2 V and 27 °C with the kit's
   typical models (``scripts/decap_capacitance.sp``). It acts between VDD
-  and VSS, so each rail sees the same 798.8 pF.
+  and VSS, so each rail sees the same 825.6 pF.
 
 Signals and clocks route on Metal2 to TopMetal1, and only the grid and the
 pad ring use TopMetal2. Wherever two TopMetal2 lines wider than 5 um run side
