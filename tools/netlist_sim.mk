@@ -83,9 +83,13 @@ netlist-bad-inputs: $(NETLIST_SIM_SYNTH)
 NETLIST_SIM_FINAL_LAYOUT ?= $(NETLIST_SIM_ROOT)/build/flow/results/ihp-sg13g2/rishikesh_sync/eco
 NETLIST_SIM_FINAL        := $(NETLIST_SIM_FINAL_LAYOUT)/6_final.v
 
+# The ECO's level names its own copy of the benches in NETLIST_SIM_BENCH.
+NETLIST_SIM_BENCH ?=
+
 # Arguments: check, run name, further options and plusargs.
 netlist_sim_final = $(NETLIST_SIM_RUN) $(1) $(NETLIST_SIM_FINAL) \
-  --name $(2) --work $(NETLIST_SIM_DIR)/final --simulator '$(NETLIST_SIM_CMD)' $(3)
+  --name $(2) --work $(NETLIST_SIM_DIR)/final --simulator '$(NETLIST_SIM_CMD)' \
+  $(if $(NETLIST_SIM_BENCH),--bench-dir $(NETLIST_SIM_BENCH)) $(3)
 
 .PHONY: netlist-xcheck-final netlist-mbist-final
 

@@ -1,0 +1,39 @@
+# ============================================================================
+# eco1.mk : synthesis and layout stage of ECO 1
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The netlist that the ECO's equivalence check compares against, and the
+# source of the new registers' names. The layout does not use it.
+ECO1_SYNTH_DIR := $(PROJECT_ROOT)/build/eco/synth
+ECO1_NETLIST   := $(ECO1_SYNTH_DIR)/rishikesh_sync.v
+ECO1_DESIGN    := $(PROJECT_ROOT)/build/eco/design.json
+
+.PHONY: eco1-synth layout-eco1
+
+eco1-synth:
+	mkdir -p $(ECO1_SYNTH_DIR)
+	cd $(PROJECT_ROOT) && SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(ECO1_SYNTH_DIR) \
+	  SYNTH_SOURCES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(ECO1_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO1_SYNTH_DIR)/synth.log; false)
+	@cat $(ECO1_SYNTH_DIR)/cells.rpt | tail -6
+
+# ----------------------------------------------------------------------------
+# Layout stage
+# ----------------------------------------------------------------------------
+
+# The stage starts from the base layout after its last repair, before fill,
+# and finishes in a flow variant of its own.
+ECO1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rishikesh_sync/eco1
+
+layout-eco1:
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route_base.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco1 ECO1_BASE_CHAINS=$(FLOW_RESULTS) ECO1_NETLIST=$(ECO1_NETLIST) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1 run
+	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-finish do-gds
