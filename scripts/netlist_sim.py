@@ -64,6 +64,8 @@ def main():
                         help="simulate a copy with this flop's reset removed")
     parser.add_argument("--expect-failure", action="store_true",
                         help="succeed only if the check fails")
+    parser.add_argument("--bench-dir", default=BENCH_DIR,
+                        help="folder of the netlist benches, by default the project's own")
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_intermixed_args()
 
@@ -84,8 +86,9 @@ def main():
         for model in KIT_MODELS:
             handle.write(os.path.join(KIT, model) + "\n")
         handle.write(netlist + "\n")
-        handle.write(f"+incdir+{BENCH_DIR}\n")
-        handle.write(os.path.join(BENCH_DIR, top + ".sv") + "\n")
+        bench_dir = os.path.abspath(args.bench_dir)
+        handle.write(f"+incdir+{bench_dir}\n")
+        handle.write(os.path.join(bench_dir, top + ".sv") + "\n")
 
     # Simulation
     command = shlex.split(args.simulator.format(files=files, top=top)) + args.plusargs
