@@ -2,6 +2,41 @@
 # cts_post.tcl : port budgets on the built tree, then repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Falling-edge SPI registers
+# ----------------------------------------------------------------------------
+
+# The spi_sclk and clk pads pass a falling edge about 0.6 ns later than a
+# rising one at the slow corner, so a falling-edge register at a leaf of the
+# SPI tree came 0.7 ns after the tree's other registers (u_spi.miso_bit,
+# layout run 69). Its inverter takes the tree's root beside the multiplexer
+# instead, which takes the tree's four stages off that branch.
+set block    [ord::get_db_block]
+set spi_root [$block findNet clock_spi]
+set moved    0
+if {$spi_root ne "NULL"} {
+  set spi_mux [$block findInst u_spi_clk_mux.u_cell]
+  lassign [$spi_mux getLocation] mux_x mux_y
+  foreach net [$block getNets] {
+    if {![string match *clock_spi [$net getName]] || $net eq $spi_root} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clkbuf_* [$inst getName]]
+          || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $spi_root
+      $inst setLocation $mux_x $mux_y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+utl::info FLW 775 "$moved falling-edge SPI register inverters moved to the SPI tree's root."
+
 source [file join [file dirname [info script]] cts_balance.tcl]
 
 # Port budgets given against the mean clock arrival at the registers
