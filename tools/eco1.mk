@@ -27,13 +27,19 @@ eco1-synth:
 # ----------------------------------------------------------------------------
 
 # The stage starts from the base layout after its last repair, before fill,
-# and finishes in a flow variant of its own.
-ECO1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/rishikesh_sync/eco1
+# and finishes in a flow variant of its own. It lengthens the base's scan
+# chains (ECO1_BASE_CHAINS), checks the new flops' names in the patched
+# netlist (ECO1_NETLIST) and times the untouched nets on the base's whole
+# sign-off run's parasitics (ECO1_PARASITICS), which must be there.
+ECO1_RESULTS    := $(FLOW_DIR)/results/ihp-sg13g2/rishikesh_sync/eco1
+ECO1_PARASITICS ?= $(PROJECT_ROOT)/build/signoff/rishikesh_sync/parasitics
 
 layout-eco1:
+	test -f $(ECO1_PARASITICS)/slow_1p08V_125C.spef && test -f $(ECO1_PARASITICS)/fast_1p32V_m40C.spef
 	mkdir -p $(ECO1_RESULTS)
 	cp $(ECO_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route_base.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco1 ECO1_BASE_CHAINS=$(FLOW_RESULTS) ECO1_NETLIST=$(ECO1_NETLIST) \
+	  ECO1_PARASITICS=$(abspath $(ECO1_PARASITICS)) \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1 run
 	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-finish do-gds
