@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/netlist_sim.mk
 include tools/views.mk
+include tools/eco1.mk
 
 CONFIG     := signoff/rishikesh_sync.toml
 SIGNOFF    ?= signoff
@@ -16,7 +17,8 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: test model-test bench layout layout-check early check-floorplan \
         placed-timing picture gds fill fill-timing clock-report congestion decap-capacitance \
-        pinout pinout-check check-floorplan-routed ir-report signoff clean
+        pinout pinout-check check-floorplan-routed ir-report current-density signoff clean \
+        eco1-gds eco-bench
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -120,9 +122,16 @@ fill-timing:
 	  --jobs 4 $(FILL_REQUIRE) > $(FILL_TIMING).log 2>&1 || (tail -20 $(FILL_TIMING).log; false)
 	grep -A8 "^mode" $(FILL_TIMING).log
 
-# Insertion delay and skew at every sink's active edge, at each corner
+# Insertion delay and skew of every clock tree at each sink's active edge
+FINAL_LAYOUT ?= $(ECO_LAYOUT)
+CHECKS_DIR   ?= build/checks
+
 clock-report:
-	CLOCK_DEF=$(ECO_RESULTS)/6_final.def openroad -no_splash -exit scripts/clock_tree_report.tcl
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DEF=$(FINAL_LAYOUT)/6_final.def CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  openroad -no_splash -exit scripts/clock_tree_report.tcl \
+	  > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; cat $(CHECKS_DIR)/clock_report.log; \
+	  test $$status -eq 0
 
 # Global-route overflow of the base layout by area and layer, and its map
 FLOW_REPORTS := build/flow/reports/ihp-sg13g2/rishikesh_sync/base
@@ -144,43 +153,104 @@ decap-capacitance:
 # Full sign-off with the project's own scripts, outside CI
 # ----------------------------------------------------------------------------
 
-SIGNOFF_ARGS ?=
-SIGNOFF_OUT  := build/signoff/rishikesh_sync
-PINOUT_DEF   ?= $(ECO_LAYOUT)/6_final.def
-PINOUT_RUN   ?= the final layout
+SIGNOFF_ARGS  ?=
+SIGNOFF_OUT   ?= build/signoff/rishikesh_sync
+PINOUT_DEF    ?= $(FINAL_LAYOUT)/6_final.def
+PINOUT_RUN    ?= the final layout
+PINOUT_SPEC   ?= doc/interface.rst
+IR_REPORT_DIR ?= build/ir_report
 
 # The committed pad table, generated from the final DEF
 pinout:
 	$(PYTHON) scripts/pinout.py $(PINOUT_DEF) --run "$(PINOUT_RUN)" --output doc/pinout.rst
 
 pinout-check:
-	mkdir -p build/checks
-	$(PYTHON) scripts/pinout.py $(PINOUT_DEF) --output build/checks/pinout.rst
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/pinout.py $(PINOUT_DEF) --interface $(PINOUT_SPEC) --output $(CHECKS_DIR)/pinout.rst
 
 check-floorplan-routed:
-	$(PYTHON) scripts/check_floorplan.py $(ECO_LAYOUT)/6_final.def flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_LAYOUT)/6_final.def flow/config.mk
 
 # Power groups, supply pad currents and static drop of the whole sign-off run
 ir-report:
-	mkdir -p build/ir_report
-	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT) $(ECO_LAYOUT)/6_final.def \
-	  --png build/ir_report/ir_map.png > build/ir_report/ir_report.txt \
-	  || (cat build/ir_report/ir_report.txt; false)
-	cat build/ir_report/ir_report.txt
+	mkdir -p $(IR_REPORT_DIR)
+	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT) $(FINAL_LAYOUT)/6_final.def \
+	  --png $(IR_REPORT_DIR)/ir_map.png > $(IR_REPORT_DIR)/ir_report.txt \
+	  || (cat $(IR_REPORT_DIR)/ir_report.txt; false)
+	cat $(IR_REPORT_DIR)/ir_report.txt
 
-# The whole sign-off, then the project's own checks on the same layout. The
-# checks run whatever sign-off's verdict, and the target fails where a check
-# fails or sign-off exits with an error; an item open in signoff/pending
-# leaves sign-off's exit at 0, and its verdict at OPEN.
+# Current density of the supply grid at 1.25 times the workload's power
+current-density:
+	mkdir -p $(IR_REPORT_DIR)
+	$(PYTHON) scripts/current_density.py $(SIGNOFF_OUT) $(FINAL_LAYOUT)/6_final.def \
+	  > $(IR_REPORT_DIR)/current_density.txt 2>&1; status=$$?; \
+	  cat $(IR_REPORT_DIR)/current_density.txt; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# ECO 1: line test and revision, on the base layout after its last repair
+# ----------------------------------------------------------------------------
+
+include eco/sources.mk
+
+ECO1_CONFIG  := signoff/rishikesh_sync_eco1.toml
+ECO1_LAYOUT  := build/flow/results/ihp-sg13g2/rishikesh_sync/eco1
+ECO1_SIGNOFF := build/signoff/rishikesh_sync_eco1
+
+# The ECO's layout needs the base's layout and its whole sign-off run.
+eco1-gds: eco-sources
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-synth
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-eco1
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fill FILL_LAYOUT=$(ECO1_LAYOUT)
+
+eco-bench: eco-sources
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
+
+# Every final-layout check of the ECO's level reads its own layout, sign-off
+# run, chain report and patched benches.
+ECO1_CHECKS = FINAL_LAYOUT=$(ECO1_LAYOUT) SIGNOFF_OUT=$(ECO1_SIGNOFF) CHECKS_DIR=build/eco/checks \
+  IR_REPORT_DIR=build/eco/ir_report PINOUT_SPEC=build/eco/src/doc/interface.rst \
+  FILL_LAYOUT=$(ECO1_LAYOUT) FILL_SIGNOFF=$(ECO1_SIGNOFF) FILL_TIMING=build/eco/fill_timing/final \
+  VIEWS_LAYOUT=$(abspath $(ECO1_LAYOUT)) VIEWS_SIGNOFF=$(abspath $(ECO1_SIGNOFF)) \
+  VIEWS_DIR=$(abspath build/eco/views) \
+  NETLIST_SIM_FINAL_LAYOUT=$(abspath $(ECO1_LAYOUT)) NETLIST_SIM_DIR=$(abspath build/eco/netlist_sim) \
+  NETLIST_SIM_BENCH=$(abspath build/eco/src/tests/netlist) \
+  SCAN_FINAL_LAYOUT=$(abspath $(ECO1_LAYOUT)) SCAN_FINAL_CHAINS=$(abspath $(ECO1_LAYOUT)) \
+  SCAN_FINAL_DIR=$(abspath build/eco/scan/sim_final)
+
+# ----------------------------------------------------------------------------
+# Both levels' sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off of each level in turn, each followed by the project's
+# own checks on the same layout. The ECO's stage is timed on the base's
+# sign-off parasitics, so it runs between the two. The checks run whatever
+# sign-off's verdict, and the target fails where a check fails or sign-off
+# exits with an error; an item open in signoff/pending leaves sign-off's exit
+# at 0, and its verdict at OPEN.
+BASE_CHECKS := clock-report check-floorplan check-floorplan-routed netlist-xcheck netlist-mbist \
+  scan-shift fill-timing views scan-shift-final netlist-xcheck-final netlist-mbist-final \
+  pinout-check ir-report current-density
+ECO1_CHECK_TARGETS := clock-report check-floorplan-routed fill-timing views scan-shift-final \
+  netlist-xcheck-final netlist-mbist-final pinout-check ir-report current-density
+
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > build/signoff/signoff.log 2>&1; echo $$? > build/signoff/signoff.status
 	tail -45 build/signoff/signoff.log
-	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) clock-report check-floorplan check-floorplan-routed \
-	  netlist-xcheck netlist-mbist scan-shift fill-timing views scan-shift-final \
-	  netlist-xcheck-final netlist-mbist-final pinout-check ir-report
-	test "$$(cat build/signoff/signoff.status)" -eq 0 || (echo "sign-off did not pass"; false)
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) $(BASE_CHECKS); echo $$? > build/signoff/checks.status
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-gds
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS) \
+	  > build/signoff/eco1.log 2>&1; echo $$? > build/signoff/eco1.status
+	tail -45 build/signoff/eco1.log
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) $(ECO1_CHECK_TARGETS) $(ECO1_CHECKS); \
+	  echo $$? > build/signoff/eco1_checks.status
+	for level in signoff checks eco1 eco1_checks; do \
+	  echo "$$level: exit $$(cat build/signoff/$$level.status)"; done
+	test "$$(cat build/signoff/signoff.status)" -eq 0 || (echo "base sign-off did not pass"; false)
+	test "$$(cat build/signoff/checks.status)" -eq 0 || (echo "a base check failed"; false)
+	test "$$(cat build/signoff/eco1.status)" -eq 0 || (echo "ECO sign-off did not pass"; false)
+	test "$$(cat build/signoff/eco1_checks.status)" -eq 0 || (echo "an ECO check failed"; false)
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv build/fill_timing \
-	  build/views build/ir_report build/decap build/scan build/netlist_sim
+	  build/views build/ir_report build/decap build/scan build/netlist_sim build/eco
