@@ -13,9 +13,11 @@ Findings P1 to P5 come from a second review of the same architecture. Each of
 them holds for the architecture and is fixed in the design as specified in
 the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
 from reading the RTL against the specification, from the testbench and from
-the placed layout; each was fixed in the RTL. Findings L7 to L13 come from
+the placed layout; each was fixed in the RTL. Findings L7 to L15 come from
 the routed layout and its sign-off runs, and were fixed in the flow or are
-listed as open.
+listed as open. Findings E1 to E4 come from the review of the plan of ECO 1
+(the line test and revision 2), made before its work started, and each is
+covered by the ECO's own tests and runs.
 
 
 1. Findings
@@ -316,6 +318,83 @@ covers it.
        from the core's edge (specification, sections 14.2 and 16.2).
        Global routing ends with no overflow.
      - layout runs 49 to 69
+   * - L14
+     - The grid's current density was never judged. The sign-off command's
+       IR check solves the grid but leaves its currents unjudged, and the
+       north supply pads carry 76 and 77 mA at 1.25 times the power against
+       the 50 mA a pad of the plan.
+     - risk to reliability
+     - The project's current density check judges every wire and via of
+       both rails against the technology LEF's DC limits at 1.25 times the
+       power, and each supply pad against the capacity of its pins
+       (specification, section 16.3). Nothing is over: worst ratio 0.55,
+       pads under 8% of about 1 A. The grid was not changed.
+     - ``make current-density`` in ``make signoff``, sign-off runs full10
+       and full11
+   * - L15
+     - Two skew figures disagreed on release 1.1: 0.293 ns from the
+       project's report, which measured only ``clk`` in func, and 0.754 ns
+       from the sign-off command, which takes a lockup latch where it
+       opens. At the active edges ``spi_sclk`` spread 0.735 ns and ``clk``
+       in shift 0.641 ns, above 0.6 ns, because ``u_spi.miso_bit``, the SPI
+       side's one falling-edge register, hung on a leaf of its tree behind
+       the pad's slower falling edge.
+     - blocks a requirement
+     - The clock report measures every tree of every mode at each sink's
+       active edge and fails on a miss. The falling-edge SPI register's
+       inverter takes the SPI tree's root (0.389 and 0.288 ns). The
+       specification, section 11.3, says which pins and edges each figure
+       takes.
+     - ``make clock-report``, layout run 70
+   * - E1
+     - A new flip-flop appended to a chain makes it 1,229 flops long, while
+       the final-netlist scan shift read the chain report of placement, so
+       every bit of that chain would arrive one shift late. The netlist X
+       bench and the model's tests expected an idle word of 0 and ``ID``
+       0x5253_0001. A plain flip-flop off the chains fails the floorplan
+       check's scan item.
+     - blocks a requirement
+     - Both new flip-flops are scan flip-flops appended to the ends of their
+       nearest chains (2 and 5); the ECO writes its own chain report and
+       order, and every final-layout check of the ECO's level reads the
+       ECO's results; the patch covers the model, its tests, the testbench
+       and the netlist X bench.
+     - scan shift, X and MBIST simulations on the ECO's final netlist; the
+       floorplan check on its routed DEF
+   * - E2
+     - Removing fillers under the new cells was said to fail the frozen
+       placement item, and a script copied from the last repair would strip
+       and put back every filler of the die. Fillers and decap cells carry
+       no signal pins and the frozen check counts only logic cells, so only
+       the second half stands.
+     - risks sign-off (second half)
+     - Only the fillers where new cells land are removed (69 on release
+       1.2), start cells are locked around legalization, and no start logic
+       cell was replaced; cells added counts logic cells.
+     - the ECO level's frozen check and its goals on cells added and nets
+       rerouted
+   * - E3
+     - A ``rst_n`` that falls while ``dout_clk`` is high forces the pin low,
+       the receiver's sampling edge, while the data registers reset; with
+       0xAAAA idle words the sampled word is a random mix, and the board's
+       line check would raise a false alarm at every such reset.
+     - minor
+     - The line test is opt-in (``LINE_TEST``, reset 0). The interface says
+       that the word sampled at a reset-forced fall is invalid and that the
+       test restarts at 0xAAAA once ``LINE_TEST`` is set again.
+     - testbench, the line test phase of run ``derandomizer`` (a reset with
+       ``LINE_TEST`` set and the port idle, then the first idle words after
+       it is set again)
+   * - E4
+     - An idle port with the pattern toggles all 16 lines every word,
+       16 x 10 pF x 3.3 V squared x 35.2 MHz, about 61 mW of pad power,
+       above the 44 mW of all pads under the power virus, which never idles
+       the port. The IO supply figures handed over would be low.
+     - minor
+     - Opt-in line test. The integration notes give its pad power as the IO
+       supply's worst case, and state that the core's power and IR figures
+       stand.
+     - integration notes; the ECO level's power run
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
 script and power and IR run follow the first layout. R4 and the netlist part

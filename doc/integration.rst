@@ -332,7 +332,46 @@ The core holds 23,257 ``sg13g2_decap_8`` cells, 825.6 pF between VDD and
 VSS at 35.5 fF a cell (layout run 69).
 
 
-8. Known limits
+8. ECO 1: line test and revision 2
+==================================
+
+ECO 1 is a functional change made on the routed layout of release 1.2. It
+gives the board a way to check every ``dout`` line, and every pair of
+neighbouring lines, for stuck or shorted wires between frames. The chips of
+ECO 1 read ``ID`` 0x5253_0002; the base level reads 0x5253_0001 and has no
+line test. Both levels are built by ``make`` and signed off from one
+checkout. The ECO level's own Rishikesh-SYNC interface, which
+``make eco-sources`` builds by patching the base's, gives the change in
+full.
+
+With ``CONTROL.LINE_TEST`` at 0, the reset value, the port sends the same
+words as the base level, an idle word being 0 with ``dout_frame`` at 0.
+With ``LINE_TEST`` at 1, idle words carry 0xAAAA and 0x5555 in turn with
+``dout_frame`` at 0, starting with 0xAAAA after ``LINE_TEST`` rises, and
+the words of a frame do not advance the alternation. A receiver that sees
+an idle word other than the expected one knows that a line is stuck (a bit
+that never changes) or shorted to a neighbour (two neighbours that always
+agree, since every neighbouring pair differs in both words). The board
+should enable the test only while it checks its lines, for example after
+power-up and between runs, and compare only idle words, which it tells from
+frames by ``dout_frame`` and the frame length in the header.
+
+A ``rst_n`` that falls while ``dout_clk`` is high forces ``dout_clk`` low,
+the receiver's sampling edge, while the data registers reset. The word
+sampled at that edge is invalid, with or without the line test, and must
+not be judged. After reset ``LINE_TEST`` is 0, and the test restarts at
+0xAAAA once it is set again.
+
+An idle port with the pattern toggles all 16 lines every word, 16 x 10 pF
+x (3.3 V)\ :sup:`2` x 35.2 MHz, about 61 mW in the output pads at 10 pF.
+That is the IO supply's worst case, above the 44.2 mW of all pads under
+the power virus (section 7), and the IO supply must be rated for it. The
+core's power and IR drop figures stand, because the power virus never
+idles the port, and the line test adds two flip-flops and 38 other cells to
+the core. The ECO level's own sign-off run measured the power virus within
+0.1 mW of the base's.
+
+9. Known limits
 ===============
 
 The design is not signed off. Sign-off run ``full9`` ended in SIGNOFF OPEN
@@ -367,8 +406,12 @@ The figures above carry the limits below.
   meets its pad cell lie inside black boxes and were not counted.
 * The antenna check could not judge the inputs of the bond pads and of
   ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
-* The IR drop is static with ideal supplies at the pads. Dynamic drop, the
-  effect of the decap and current density were not analysed.
+* The IR drop is static with ideal supplies at the pads. Dynamic drop and
+  the effect of the decap were not analysed. Current density is judged on
+  the static solution at 1.25 times the power against the kit's DC limits,
+  given for 105 °C, and neither AC limits nor the inside of the pad cells
+  and SRAMs are judged (record "Power and static IR drop under the power
+  virus", section 11).
 * Power rests on activity from a run without cell delays, so glitch power
   is left out.
 * 48 of the 33,240 compare points of the equivalence with the RTL rest on

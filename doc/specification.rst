@@ -687,9 +687,26 @@ Both sampling edges then reach the sampler at the same delay from their own
 pad edge, and each slot is 3.551 ns wide at the hit pads to within the
 difference of the two arrivals. That difference is bounded by the clock skew
 limit (0.6 ns), so no slot is wider than 4.15 ns, and a pulse of 5 ns or
-more is always sampled high at least once. Insertion delay is measured from
-the ``clk`` pad pin to every sink at its active edge, and skew is the spread
-of those arrivals over all sinks.
+more is always sampled high at least once. The SPI side has one
+falling-edge register (``u_spi.miso_bit``), whose clock inverter takes the
+SPI tree's root beside the clock multiplexer for the same reason.
+
+Insertion delay is the arrival of a sink's active edge at its clock pin,
+counted from the same edge of the clock at its pad pin, with the tree
+propagated and no derates. A flop's active edge is the one at which it
+captures. It is the rise at CLK, which for the falling-edge samplers and
+``u_spi.miso_bit`` follows the clock's fall. A scan lockup latch is taken
+where it closes, at the rise of ``GATE_N``, which follows the rise of
+``clk``. The SRAMs are taken at the rise of their clock pins. Clock gates
+are cells of the tree and are not sinks, because their enables are timed by
+the gating checks. Skew is the spread of these arrivals over all sinks of
+one tree. Both limits apply to ``clk`` in ``func``, ``shift`` and ``mbist``
+and to ``spi_sclk`` in ``func`` and ``mbist``, at every corner, and the
+project's clock report judges them. The sign-off command's
+``clock_skew_ns`` takes each register at the edge that starts its arc to
+the output, so a lockup latch where it opens, and counts from the port.
+It reads about 0.75 ns at the slow corner for that reason, and is not
+judged against these limits.
 
 
 12. Budgets
@@ -997,7 +1014,9 @@ take about 106 mW, 44 to 56% of the total.
 At 240 mW and 1.2 V each rail carries 200 mA, and the grid is planned for
 about 250 mA per rail at 1.25 times that power. Most of the current is drawn
 over the array. With 5 core VDD and 5 VSS pads, each pad carries about 50 mA
-at 1.25 times the power.
+at 1.25 times the power on average. This is a share, not a limit. As built,
+the north pair carries 76 and 77 mA at 1.25 times the power and the west
+pair 10 and 12 mA, and a core supply pad can carry about 1 A (section 16.3).
 
 The IR budget is 2% of 1.2 V at 1.25 times the power. Static drop is linear
 in current, so the same budget at the workload's own power is 1.6%
@@ -1044,3 +1063,24 @@ pad ring use TopMetal2. Wherever two TopMetal2 lines wider than 5 um run side
 by side for more than 50 um, they are kept at least 5 um apart. This holds in
 the ring, between the lines of a strap pair, and between a strap and the
 ring side parallel to it, and the project's own layout check measures it.
+
+
+16.3 Current density
+--------------------
+
+Every wire and via of both rails must stay within the technology LEF's DC
+current density limit at 1.25 times the power-virus power. The limits are
+1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 and 16 mA/um on
+TopMetal1 and TopMetal2, and 0.4, 1.4 and 10 mA a cut on Via1 to Via4,
+TopVia1 and TopVia2. The kit gives them for 105 °C (SG13G2 Process
+Specification, section 2.15). A via array counts as its cuts. The project's
+current density check judges the sign-off run's grid model against them
+(record "Power and static IR drop under the power virus", section 11). On
+release 1.2 the worst ratio is 0.55 (a Metal1 cell pin stub) and 0.45 in
+the TopMetal1 ring, and every via layer stays under 0.33.
+
+A core supply pad is rated by its core-side supply pins, since the kit gives
+no current for the cell. The VDD pad leaves on a 65 um TopMetal2 landing
+(1,040 mA) and the VSS pad on an 80 um TopMetal1 rail (1,200 mA). The
+narrowest strap from a pad, 41.6 um of TopMetal2 at the west VDD pad, takes
+665 mA. The largest pad current at 1.25 times the power is 77.4 mA.

@@ -225,12 +225,12 @@ chains and the last repair of run 31 left the total within 0.01 mW of run
   pad order places the west pair in the middle of the side, while
   ``flow/pad_ring.tcl`` places it at the south end. The specification's
   ring lines of 10 um differ from the 16 um now drawn.
-* Current density is not judged by the check. A rough check with the
-  narrowest wire of each layer puts the new grid's Metal1 rails at
-  0.39 mA/um (limit 1 mA/um) and TopMetal1 and TopMetal2 under 3 mA/um
-  (limits 15 and 16). With the grid of run 22, a Metal1 rail beside the
-  north VDD pad carried 1.7 mA/um. Vias were not checked against their
-  per-cut limits.
+* Current density is not judged by the sign-off command's check. A rough
+  check with the narrowest wire of each layer put the new grid's Metal1
+  rails at 0.39 mA/um (limit 1 mA/um) and TopMetal1 and TopMetal2 under
+  3 mA/um (limits 15 and 16). With the grid of run 22, a Metal1 rail beside
+  the north VDD pad carried 1.7 mA/um. Section 11 gives the full check of
+  every wire and via, which runs in ``make signoff`` since run ``full10``.
 * Dynamic drop, decoupling and the slow corner's leakage were not analysed.
 
 8. Power virus figures of run full5
@@ -555,3 +555,132 @@ and 8.28 mV (0.690%) on VSS at (686.4, 1383.5) um, by
 within the budget of 2% (24 mV). ``doc/images/ir_map.png`` is now drawn
 from run ``full9``. The north pads still carry more than the 50 mA a pad
 that the specification plans.
+
+
+11. Current density of the grid
+-------------------------------
+
+The sign-off command's ``ir`` check solves each rail's grid as a resistor
+network and writes every resistor's current (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``), but does not judge them. ``scripts/current_density.py``
+does, and ``make current-density`` runs it after each whole sign-off run in
+``make signoff``. It matches each resistor of the model to the special wire,
+pin shape or via of its rail in the final DEF, scales its current by 1.25
+(the specification's IR condition), and compares a wire's current per um of
+width and a via's current per cut with the technology LEF's
+``DCCURRENTDENSITY AVERAGE`` of that layer. A via array counts as its cuts,
+and where the solver splits a large via into several resistors each cut
+goes to its nearest resistor. A resistor that matches no shape, a short
+current file, a missing file or a rail without resistors fails the check,
+as does any ratio above 1.
+
+The kit gives these limits for 105 °C: the SG13G2 Process Specification,
+section 2.15 (Maximum Current Densities, 11 years at 105 °C), lists the
+LEF's values, and its note on metal lines, contacts and vias gives their
+basis (electromigration tests of the process qualification, under 0.01%
+failures in 11 years at 105 °C). For lines narrower than 0.36 um (Metal1)
+and 0.3 um (Metal2 to Metal5) the same section gives a fixed current
+instead, which is above the per-width figure at every width that the grid
+uses, so the check takes the lower one.
+
+The first run of the check was on sign-off run ``full10`` (record "Whole
+sign-off runs", section 8), which is layout run 69 built again from a clean
+checkout of commit 2335043. Nothing is over its limit. The table gives the worst ratio of each layer at
+1.25 times the power-virus power.
+
+==========  ===========  ===========  ======  =================================
+Layer       VDD ratio    VSS ratio    Limit   Worst place, worst rail (um)
+==========  ===========  ===========  ======  =================================
+Metal1      0.548        0.413        1       cell pin stub, (1161.0, 2340.3)
+Via1-Via3   0.044        0.041        0.4     10-cut stack, (1345.3, 2347.4)
+Metal2      0.022        0.023        2       north VSS pad pin, (1402, 2582)
+Metal3      0.022        0.045        2       east VSS pad strap, (2434, 1444)
+Metal4      0.073        0.075        2       SRAM supply pin, (2155.2, 1437.8)
+Via4        0.136        0.088        0.4     SRAM pin via, (2181.7, 1230.7)
+Metal5      0.091        0.096        2       macro grid strap, (2362.2, 1413.7)
+TopVia1     0.092        0.087        1.4     (2172.7, 1231.4)
+TopMetal1   0.406        0.454        15      via edge in the east ring, (2364.7, 1466.6)
+TopVia2     0.196        0.324        10      north VSS strap, (1481.5, 2357.3)
+TopMetal2   0.252        0.212        16      north VDD pad joint, (1332.8, 2439.9)
+==========  ===========  ===========  ======  =================================
+
+Units are mA/um for wires and mA per cut for vias. The worst Metal1 entries
+are cell pin stubs of 0.26 um that the model ties into the rail; the rail
+beside them is at 0.32. The worst TopMetal1 entry is a resistor on a via's
+1.26 um edge inside the 16 um ring. Were every resistor of a split via a
+single cut, the worst ratios would be 0.567 (Via4), 0.187 (TopVia1) and
+0.589 (TopVia2). The ring and the joints between the supply pads and the
+ring are part of the model and are judged with the rest: the worst
+TopMetal2 ratio, 0.252, is the north VDD pad's joint.
+
+The check was run once on bad inputs, and failed each time with exit 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - One Metal1 resistor raised to 0.300 mA
+     - ``FAIL (VDD worst 1.442 on Metal1, 1 over ...)``
+   * - The Via4 limit lowered to 0.01 mA a cut (``--limit Via4=0.01``)
+     - ``FAIL (VDD worst 5.729 on Via4, 124 over; VSS worst 2.208, 77 over)``
+   * - Two resistors moved off the grid
+     - ``lies on no VDD shape`` and ``meets no VDD via``
+   * - A VSS current file cut short
+     - ``has 199999 resistors, and the solver's log gives 551390``
+
+These ran on the grid files of the release 1.0 layout (run 48), which has
+the same grid apart from the TopMetal1 offset.
+
+The core supply pads were judged against what a pad can carry. The kit
+gives no current rating for ``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``: the
+IO library's documents and Liberty give no supply current, and the LEF gives
+only geometry. The rating is therefore taken from the LEF's supply pin
+shapes on the cell's core side, rails across the 80 um cell width, times
+each layer's limit. The VDD pad has Metal3, Metal4 and Metal5 rails (80 um,
+160 mA each), a TopMetal1 rail (80 um, 1,200 mA) and a 65 um TopMetal2
+landing (1,040 mA). The VSS pad has the same rails without the TopMetal2
+landing. Summed, that is 2,720 mA and 1,680 mA, if the cell's own via stack
+joins the layers in proportion, which the LEF does not show. The layers
+that the grid's straps take from the pad give a firmer figure: VDD leaves
+each pad on the 65 um TopMetal2 landing (1,040 mA) and VSS on the TopMetal1
+rail (1,200 mA). The narrowest strap, 41.6 um of TopMetal2 at the west VDD
+pad, carries 665 mA. The table gives each pad's current from ``full10``.
+
+=================  ============  ===============  ================  =========
+Pad                Current (mA)  At 1.25 times    Capacity (mA)     Ratio
+=================  ============  ===============  ================  =========
+VDD west           8.08          10.1             665 (strap)       0.015
+VDD south 0        29.71         37.1             1,040             0.036
+VDD south 1        29.46         36.8             1,040             0.035
+VDD east           43.69         54.6             1,040             0.053
+VDD north          61.09         76.4             1,040             0.073
+VSS west           9.70          12.1             1,200             0.010
+VSS south 0        28.81         36.0             1,200             0.030
+VSS south 1        33.69         42.1             1,200             0.035
+VSS east           37.92         47.4             1,200             0.040
+VSS north          61.92         77.4             1,200             0.065
+=================  ============  ===============  ================  =========
+
+Every pad is under 8% of its rating, so no pad was moved and the grid was
+not changed. The north pair's 76 and 77 mA exceed the 50 mA a pad of the
+specification's plan, which is a share of the current, not a limit of the
+cell.
+
+Not covered by the check:
+
+* The inside of the pad cells. The model joins all layers of a pad's supply
+  pin without a resistor, so the cell's own metal between the bond pad and
+  its rails is neither modelled nor judged.
+* The SRAMs' internal grid. Their supply pins are judged.
+* Signal nets, and the IOVDD and IOVSS rings of the pad ring.
+* AC, RMS and peak limits. The kit gives only average DC limits, and the
+  check judges the static solution.
+* The slow corner's 125 °C. The limits hold at 105 °C, and the kit gives no
+  derating. The worst real ratio, 0.45 in TopMetal1, leaves a wide margin.
+* Resistors side by side across one wide strap or ring are each judged with
+  the whole width. By the pads' whole currents, one 16 um TopMetal2 ring
+  segment carrying the largest pad's 77.4 mA would be at 0.30.
+* Contacts, which the model leaves out.
+
