@@ -14,6 +14,7 @@
 set block    [ord::get_db_block]
 set spi_root [$block findNet clock_spi]
 set moved    0
+set left     {}
 if {$spi_root ne "NULL"} {
   set spi_mux [$block findInst u_spi_clk_mux.u_cell]
   lassign [$spi_mux getLocation] mux_x mux_y
@@ -31,11 +32,41 @@ if {$spi_root ne "NULL"} {
       $iterm connect $spi_root
       $inst setLocation $mux_x $mux_y
       $inst setPlacementStatus PLACED
+      lappend left $net
       incr moved
     }
   }
 }
 utl::info FLW 775 "$moved falling-edge SPI register inverters moved to the SPI tree's root."
+
+# A tree cell whose only load was such an inverter now drives nothing, and
+# goes, up to the first cell that still has loads.
+set removed 0
+while {[llength $left]} {
+  set net  [lindex $left 0]
+  set left [lrange $left 1 end]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend left [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+utl::info FLW 776 "$removed SPI tree cells left without loads removed."
 
 source [file join [file dirname [info script]] cts_balance.tcl]
 
