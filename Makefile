@@ -18,7 +18,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 .PHONY: test model-test bench layout layout-check early check-floorplan \
         placed-timing picture gds fill fill-timing clock-report congestion decap-capacitance \
         pinout pinout-check check-floorplan-routed ir-report current-density signoff clean \
-        eco1-gds eco-bench
+        eco1-gds eco-bench eco-picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -201,6 +201,11 @@ eco1-gds: eco-sources
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-synth
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-eco1
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fill FILL_LAYOUT=$(ECO1_LAYOUT)
+
+# The ECO's cells and wires over the floorplan, for the run record
+eco-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_LAYOUT)/6_final.def LAYOUT_PNG=doc/images/eco1_cells.png \
+	  openroad -no_splash -gui scripts/eco_picture.tcl
 
 eco-bench: eco-sources
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
