@@ -73,26 +73,43 @@ put ``clk`` at 0.776 ns. They are no sinks, as above.
 of the SPI tree onto the tree's root net ``clock_spi``, beside the SPI clock
 multiplexer, before the tree is balanced and repaired. One inverter moved
 (``FLW-0775``). Layout run 70 is run 69 with this change, rebuilt from the
-clock tree on, and is the base of release 1.2.
+clock tree on in a scratch copy of the project.
 
-============================  ==============  ==============
-Figure (slow corner)          Run 69          Run 70
-============================  ==============  ==============
-``spi_sclk`` skew, func       0.735 ns        0.389 ns
-``clk`` skew, shift           0.641 ns        0.288 ns
-``clk`` skew, func, mbist     0.285 ns        0.288 ns
-Largest insertion             2.960 ns        2.603 ns
-Setup slack (sign-off)        +0.235 ns       +0.282 ns
-Hold slack (sign-off)         +0.050 ns       +0.051 ns
-Sign-off ``clock_skew_ns``    0.754 ns        0.750 ns
-Sign-off ``port_skew_ns``     0.669 ns        0.327 ns
-============================  ==============  ==============
+The first release run on it (``full11``, commit 1faa234) passed the
+sign-off command with the mutant item open, and then failed the views'
+read-back on 9 items: the hand-off parasitics of every mode and corner left
+one driver inside the chip unannotated, ``clkbuf_leaf_1_clock_spi/Y``. The
+tree's leaf that had fed only the moved inverter drove nothing, so it had
+no wire to extract. Commit 4d2ae9f removes any SPI tree cell left without
+loads after the move (one, ``FLW-0776``). Layout run 71 is run 70 with that
+cell gone, built by the release run ``full12`` from a clean checkout, and is
+the base of release 1.2.
 
-The typical and fast corners of run 70 give 0.241 and 0.149 ns for
-``spi_sclk`` and 0.211 and 0.176 ns for ``clk``. The run 70 figures come
-from ``signoff run --only timing`` on the rebuilt layout and the report on
-its parasitics; the release run (record "Whole sign-off runs", section 9)
-rebuilt the same layout.
+The table gives the slow corner's figures of the three layouts. Those of
+run 69 come from ``full10``, those of run 70 from ``signoff run --only
+timing`` on the scratch build, and those of run 71 from the release run
+``full12`` (record "Whole sign-off runs", section 9), each with the clock
+report on that run's parasitics.
+
+============================  ==============  ==============  ==============
+Figure (slow corner)          Run 69          Run 70          Run 71
+============================  ==============  ==============  ==============
+``spi_sclk`` skew, func       0.735 ns        0.389 ns        0.388 ns
+``clk`` skew, shift           0.641 ns        0.288 ns        0.288 ns
+``clk`` skew, func, mbist     0.285 ns        0.288 ns        0.288 ns
+Largest insertion             2.960 ns        2.603 ns        2.600 ns
+Setup slack (sign-off)        +0.235 ns       +0.282 ns       +0.212 ns
+Hold slack (sign-off)         +0.050 ns       +0.051 ns       +0.050 ns
+Sign-off ``clock_skew_ns``    0.754 ns        0.750 ns        0.744 ns
+Sign-off ``port_skew_ns``     0.669 ns        0.327 ns        0.319 ns
+============================  ==============  ==============  ==============
+
+The typical and fast corners of run 71 give 0.239 and 0.146 ns for
+``spi_sclk`` and 0.202 and 0.165 ns for ``clk``. Run 71's setup slack is
+0.07 ns below run 70's. With the leaf gone the repair that follows the tree
+took other choices, and its worst path is now a BIST collar's fail flag
+(``g_hist[2]``), which is timed in ``func`` as well; it stays met, with the
+fill as well (+0.161 ns).
 
 The sign-off figure stays at 0.750 ns, since it still takes the lockup
 latches where they open. It is a record of the command's own convention and
@@ -106,3 +123,21 @@ The report was seen to fail on run 69 itself (above, exit 1). On the
 release 1.0 layout, a copy of the DEF with ``scan_lockup_6``'s ``GATE_N``
 taken off its net fails with ``UNCLOCKED func scan_lockup_6/GATE_N`` in each
 mode, and a mode without an SDC (``CLOCK_MODES="func bogus"``) fails too.
+
+5. Global routing
+-----------------
+
+Release 1.1's global routing ended its stage with no overflow (run 69). Run
+71 ends it with 7 tracks over the pin-access reserve in 7 gcells, all with
+free tracks (``GRT-9010``): three at the west column's south-west corner in
+the south strip, where run 69's first full route also left its 2 tracks,
+and four over two macros of the west column
+(``doc/images/congestion_run71.png``, ``make congestion``). The first full
+route left 10 tracks (2 on run 69). The placement is run 69's; what changed
+is the tree's SPI branch and, through it, the choices of the timing repair
+that follows the tree, whose buffers the routes must then reach. Detailed
+routing ends with no violation, and the routing check and DRC of
+``full12`` passed. A variant that left the moved inverter beside its
+register, rather than at the multiplexer, ended global routing with 11
+tracks, so the count moves with small changes of the repair and was not
+chased further. The item is listed as open.

@@ -85,6 +85,10 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 67   global route                n/a          n/a          n/a         0         n/a    n/a
 68   GDS, Metal5 density failed  not kept     not kept     not kept    0         0      not kept
 69   GDS, clean checkout         +0.235       0.0          +0.050      0         0      2,205,095
+70   GDS, SPI falling branch     +0.282       0.0          +0.051      not kept  n/k    not kept
+71   GDS, clean checkout         +0.212       0.0          +0.050      7         0      2,204,282
+E1   ECO 1 on run 69             +0.235       0.0          +0.050      n/a       0      2,205,603
+E2   ECO 1 on run 71             +0.212       0.0          +0.050      n/a       0      2,204,785
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -125,7 +129,22 @@ is global routing's at the end of its stage. Runs 68 and 69 are
 ``make signoff`` on clean checkouts of commits b3e2d11 and 32e2640 with run
 67's floorplan, and their figures are those of the whole sign-off runs
 ``full8`` and ``full9``. Run 68 failed DRC on the global Metal5 density,
-which the fill of commit 32e2640 mends; run 69 is the current layout.
+which the fill of commit 32e2640 mends; run 69 is release 1.1's layout, and
+``full10`` built it again to the last digit.
+
+Run 70 rebuilt run 69 from the clock tree on with the falling-edge SPI
+register's branch at the tree's root, in a scratch copy, and was timed by
+``signoff run --only timing``. Run 71 is ``make signoff`` on a clean
+checkout of commit 4d2ae9f, which also removes the tree cell that the move
+left without loads, and its figures are those of the whole sign-off run
+``full12`` (record "Run 70: skew of every clock tree at its active
+edges"). Run 71 ends global routing with 7 tracks over the pin-access
+reserve, all with free tracks, where run 69 ended with none; run 70's
+routing logs were not kept (n/k). Run 71 is the base
+layout of release 1.2. Runs E1 and E2 are ECO 1's stage on runs 69 and 71,
+with the figures of their sign-off runs ``eco1-a`` and ``eco1-b`` (record
+"ECO 1: line test and revision 2 on the routed layout"); the stage routes
+only the touched nets, so global routing's overflow does not apply.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -151,6 +170,10 @@ against the core of 3.928 mm2.
 * ``49_west_strip_routing.rst``: runs 49 to 69, the routes across the west
   strip and a global route without overflow; ``patches/`` holds the change
   of each of runs 49 to 66.
+* ``70_clock_trees.rst``: runs 70 and 71, the skew of every clock tree at
+  its active edges and the SPI tree's falling-edge branch.
+* ``eco1_line_test.rst``: runs E1 and E2, ECO 1's line test and revision
+  on the routed layout.
 * ``fill_margin.rst``: the metal fill's effect on slack.
 * ``views.rst``: the hand-off views and their read-back.
 * ``signoff.rst``: the whole sign-off runs.

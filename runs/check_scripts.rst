@@ -6,7 +6,8 @@ The project's own checks on bad inputs
 ======================================
 
 Each check that the project writes was run once on an input made bad on
-purpose, from the placed layout of run 12, and failed as it should. The bad
+purpose, most of them from the placed layout of run 12, and failed as it
+should. The bad
 inputs are made by the scripts named below, into build/checks/, and are not
 kept.
 
@@ -47,6 +48,29 @@ kept.
      - run 44's congestion report with its last entry removed, and the
        global-route log pointed at it
      - ``9 tracks of overflow, the log says 10``, exit 1
+   * - ``scripts/clock_tree_report.tcl``
+     - the final DEF of release 1.0 (run 48) with ``scan_lockup_6``'s
+       ``GATE_N`` taken off its net, and a mode without an SDC
+     - ``UNCLOCKED func scan_lockup_6/GATE_N`` in each mode, exit 1, and a
+       failed mode session. On layout run 69 itself the report fails at
+       ``spi_sclk`` (record "Run 70: skew of every clock tree at its active
+       edges")
+   * - ``scripts/current_density.py``
+     - release 1.0's grid currents with one Metal1 resistor raised to
+       0.300 mA, with the Via4 limit lowered to 0.01 mA, with two resistors
+       moved off the grid, and with a VSS file cut short
+     - ``FAIL (VDD worst 1.442 on Metal1, 1 over ...)``, ``124 over``,
+       ``lies on no VDD shape``, ``resistors missing``, each exit 1
+   * - ECO 1's line test phase (testbench run ``derandomizer``)
+     - the patched testbench on release 1.1's RTL, and on five broken
+       copies of the idle logic (frame words advancing the pattern, the
+       phase not cleared with ``LINE_TEST``, 0x5555 first, frames
+       restarting the pattern, header-only frames advancing it)
+     - ``BENCH FAIL`` on each, first error ``ID reads 0x52530001, expected
+       0x52530002`` on release 1.1
+   * - ECO 1's netlist X bench
+     - release 1.1's synthesized netlist
+     - fails at ``ID`` 0x52530001 and ``CONTROL`` 0x1, no pattern words
 
 Note that ``check_setup`` alone did not notice the missing hit-input bounds:
 it judges endpoints, and a synchronizer's first flop is a clocked endpoint

@@ -416,3 +416,13 @@ fill is hold at +0.0226 ns in ``shift`` at the fast corner, on the path from
 ``hit_in[16]`` through its five hold delay cells to its sampler; the fill
 raises that path's wire capacitance by 55.1%. Setup in ``func`` and
 ``mbist`` at the slow corner keeps +0.0836 ns with the fill.
+
+13. Release 1.2
+---------------
+
+``make fill-timing`` with ``--require-met`` ran in the release make on both
+levels. On layout run 71 (``full12``) every slack stays met with the fill:
+the smallest are +0.161 ns of setup in ``func`` and ``mbist`` at the slow
+corner (+0.212 ns without it) and +0.027 ns of hold in ``shift`` at the fast
+corner (+0.050 ns without it). The ECO level (``eco1-b``) gives the same two
+figures to the picosecond.

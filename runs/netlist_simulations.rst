@@ -272,3 +272,16 @@ faults on the placed and final netlists, and the scan shift of the placed
 and final netlists. Every run passed; the scan runs flushed all eight
 chains (1,227 and 1,228 flops) with no mismatch. The bad-input runs of
 section 6 were not repeated on this netlist.
+
+
+11. Final netlists of release 1.2
+---------------------------------
+
+Within the release make on commit 4d2ae9f every run passed on both levels.
+On the base (layout run 71) they are the runs of section 10. On ECO 1 they
+ran on the ECO's final netlist with the patched benches and the ECO's own
+chain report: the X check (the patched bench also writes ``CONTROL`` to 3,
+reads it back and checks 0xAAAA and then alternating idle words), the clean
+MBIST and the two runs with forced faults, and the scan shift of all eight
+chains, 1,227 to 1,229 flops, with no mismatch and 100 of 100 capture rules
+met.

@@ -684,3 +684,17 @@ Not covered by the check:
   segment carrying the largest pad's 77.4 mA would be at 0.30.
 * Contacts, which the model leaves out.
 
+
+12. Release 1.2
+---------------
+
+Sign-off run ``full12`` (layout run 71) measured the power virus at
+250.69 mW, 206.52 mW without the pads, and a static drop of 7.99 mV
+(0.666%) on VDD and 8.30 mV (0.692%) on VSS, 9.99 and 10.38 mV at 1.25 times
+the power. The pads' currents are those of section 11 to 0.1 mA, and the
+current density check gives the same worst ratios (0.548 on VDD in a
+Metal1 pin stub, 0.454 on VSS in the TopMetal1 ring), with nothing over.
+The ECO level's run ``eco1-b`` gives 250.72 mW, the same drop to 0.01 mV
+and the same ratios: its 40 cells draw too little to move the grid's
+currents, and its line test, which never runs under the power virus, adds
+only pad power at the IO supply (integration notes, section 8).

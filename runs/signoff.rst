@@ -367,3 +367,105 @@ of all eight chains), the slack with the fill (smallest +0.084 ns setup and
 ``spi_cs_n``'s timing models), the pinout check (12 of 12 rules) and the IR
 report (9.98 and 10.35 mV at 1.25 times the power, within 24 mV). The make
 took 69 minutes on 8 threads.
+
+
+8. Release 1.1 again, with the grid's current density
+-----------------------------------------------------
+
+Run ``full10`` is ``make signoff`` on a clean checkout of commit 2335043,
+whose build is that of release 1.1, beside the locked limits and without
+``--record``. It rebuilt layout run 69 with the same figures to the last
+digit (setup +0.235 ns, hold +0.050 ns, power 250.64 mW, static drop
+0.666% and 0.690%), so the record check compared its 21 figures with
+``runs/signoff.csv`` and passed.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        57 of 57 items passed, 163 s
+    PASS  ir           2 of 2 items passed, 572 s
+    OPEN  mutants      1 of 2 items passed, 867 s
+    PASS  drc          3 of 3 items passed, 1191 s
+    PASS  lvs          24 of 24 items passed, 1392 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN rishikesh_sync (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The make took 48 minutes on 8 threads, and every project check of that
+commit passed. Its ``ir`` folder gave the current density check its first
+run (record "Power and static IR drop under the power virus", section 11):
+nothing over its limit, worst ratio 0.548 on VDD and 0.454 on VSS. Its
+parasitics gave the clock report of every tree its first run, which failed
+at ``spi_sclk`` and at ``clk`` in ``shift`` (record "Run 70: skew of every
+clock tree at its active edges"). Its ``clock_skew_ns`` of 0.754 ns is the
+figure that the record explains.
+
+
+9. Release 1.2: both levels from one checkout
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout builds and signs
+off both levels in turn: the base, then ECO 1's stage on the base's layout,
+timed on the base's sign-off parasitics, then the ECO level's sign-off,
+each followed by the project's checks on its own results.
+
+The first release run, ``full11`` on commit 1faa234, built layout run 70
+again and ended the base's sign-off in SIGNOFF OPEN with the mutant item
+open, setup +0.282 ns and hold +0.051 ns. Its views' read-back then failed
+9 items: the hand-off parasitics left ``clkbuf_leaf_1_clock_spi/Y``
+unannotated, a tree cell that had fed only the moved inverter and drove
+nothing. The run was stopped there, and commit 4d2ae9f removes such cells
+(record "Run 70: skew of every clock tree at its active edges").
+
+The release run on commit 4d2ae9f built layout run 71 and its sign-off
+``full12``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        57 of 57 items passed, 119 s
+    PASS  power        4 of 4 items passed, 350 s
+    PASS  routing      6 of 6 items passed, 437 s
+    PASS  ir           2 of 2 items passed, 710 s
+    OPEN  mutants      1 of 2 items passed, 815 s
+    PASS  drc          3 of 3 items passed, 1102 s
+    PASS  lvs          24 of 24 items passed, 1376 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.212 ns (slow corner, ``func`` and ``mbist``, a BIST
+collar's fail flag), hold +0.050 ns (``shift``, fast corner), power
+250.69 mW, static drop 0.666% on VDD (7.99 mV) and 0.692% on VSS
+(8.30 mV), cell area 952,816 um2 without fill and macros, signal wire
+length 4.05 m, no router violation, no DRC marker and LVS clean. The
+project's checks that followed all passed: the clock report of every tree
+(insertion 2.600 ns, skew 0.388 ns at the slow corner, ``CLOCK PASS``), the
+floorplan check on the placed and routed DEF, the 11 netlist simulations,
+the slack with the fill (smallest +0.161 ns setup and +0.027 ns hold), the
+views' read-back (117 passed, none failed, 4 open), the pinout check (12 of
+12 rules), the IR report and the current density check (worst ratio 0.548
+on VDD and 0.454 on VSS).
+
+The ECO level's stage then ran on run 71 (run E2) and its sign-off
+``eco1-b`` followed:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        57 of 57 items passed, 155 s
+    PASS  frozen       7 of 7 items passed, 228 s
+    PASS  ir           2 of 2 items passed, 565 s
+    PASS  rtl          7 of 7 items passed, 825 s
+    OPEN  mutants      1 of 2 items passed, 938 s
+    PASS  drc          3 of 3 items passed, 1230 s
+    PASS  lvs          24 of 24 items passed, 1416 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN rishikesh_sync_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Its figures are in the record "ECO 1: line test and revision 2 on the
+routed layout": setup +0.212 ns and hold +0.050 ns as at the base, 40 logic
+cells added, 105 nets rerouted, power 250.72 mW, the same static drop, DRC
+and LVS clean. Its project checks all passed. Both levels wrote their
+figures to ``runs/signoff.csv`` (19 for each level),
+and the make ended with exit 0 after 90 minutes on 8 threads.

@@ -347,3 +347,16 @@ fast_1p32V_m40C  spi_cs_n ho   +45.6781         +45.7005         -22.4 ps
 
 The typical corner's setup check at ``spi_cs_n`` was 15.0 ps apart, within
 its 20 ps; every other model check was within 20 ps of the netlist.
+
+9. Release 1.2
+--------------
+
+The first release run (``full11``) failed 9 items of the read-back: in every
+mode and corner the hand-off parasitics left one driver inside the chip
+unannotated, ``clkbuf_leaf_1_clock_spi/Y``, a clock tree cell that drove
+nothing once the falling-edge SPI register's inverter had moved to the
+tree's root (record "Run 70: skew of every clock tree at its active
+edges"). Commit 4d2ae9f removes such cells. On layout run 71 (``full12``)
+and on the ECO level (``eco1-b``) the views were written and read back
+with 117 items passed, none failed and 4 open, the timing models of
+``spi_cs_n`` being up to 51.9 ps off the netlist (hold, slow corner).
