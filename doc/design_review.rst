@@ -330,7 +330,7 @@ covers it.
        (specification, section 16.3). Nothing is over: worst ratio 0.55,
        pads under 8% of about 1 A. The grid was not changed.
      - ``make current-density`` in ``make signoff``, sign-off runs full10
-       and full11
+       and full12
    * - L15
      - Two skew figures disagreed on release 1.1: 0.293 ns from the
        project's report, which measured only ``clk`` in func, and 0.754 ns
@@ -345,7 +345,7 @@ covers it.
        inverter takes the SPI tree's root (0.389 and 0.288 ns). The
        specification, section 11.3, says which pins and edges each figure
        takes.
-     - ``make clock-report``, layout run 70
+     - ``make clock-report``, layout runs 70 and 71
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so
@@ -368,7 +368,7 @@ covers it.
        no signal pins and the frozen check counts only logic cells, so only
        the second half stands.
      - risks sign-off (second half)
-     - Only the fillers where new cells land are removed (69 on release
+     - Only the fillers where new cells land are removed (73 on release
        1.2), start cells are locked around legalization, and no start logic
        cell was replaced; cells added counts logic cells.
      - the ECO level's frozen check and its goals on cells added and nets

@@ -14,10 +14,11 @@ The die is 2,723 um square with 94 pads, and every pad's place is given in
 the Rishikesh-SYNC pinout. The ports and registers are given in the
 Rishikesh-SYNC interface.
 
-The layout figures below come from the final layout, layout run 69, and its
-whole sign-off run ``full9``, which ended in SIGNOFF OPEN with 28 checks
-passed and one item open (section 8). Layout run 69 was built by
-``make signoff`` from a clean checkout of commit 32e2640.
+The layout figures below come from the final layout of release 1.2,
+layout run 71, and its whole sign-off run ``full12``, which ended in
+SIGNOFF OPEN with 28 checks passed and one item open (section 9). Layout
+run 71 was built by ``make signoff`` from a clean checkout of commit
+4d2ae9f, which also built and signed off ECO 1 (section 8).
 
 
 1. Supplies and power-up
@@ -86,19 +87,26 @@ runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
 corner. The tree compensates for this at the falling-edge samplers (the
 Rishikesh-SYNC specification, section 11.3), so the board need not.
 
-The clock tree's figures on layout run 69 (``make clock-report``) are given
-below. They are measured from the ``clk`` pad pin to each of the 9,775 sinks
-at its active edge, against limits of 3.5 ns of insertion and 0.6 ns of skew.
+The clock trees' figures on layout run 71 (``make clock-report``) are
+given below, against limits of 3.5 ns of insertion and 0.6 ns of skew. Each
+is measured from the clock's pad pin to every sink at its active edge, over
+9,783 sinks of ``clk`` (9,882 in ``shift``, with the SPI registers) and 99
+of ``spi_sclk``. Which pin and edge each sink is taken at is given in the
+Rishikesh-SYNC specification, section 11.3. The sign-off command's own
+``clock_skew_ns`` reads 0.744 ns, because it takes the scan lockup latches
+where they open.
 
 ==========================  ==============  ==============  ==============
 Figure                      Slow corner     Typical         Fast corner
 ==========================  ==============  ==============  ==============
-Insertion delay             2.574 ns        1.638 ns        1.137 ns
-Skew over all sinks         0.293 ns        0.210 ns        0.179 ns
+``clk`` insertion delay     2.600 ns        1.640 ns        1.130 ns
+``clk`` skew, every mode    0.288 ns        0.202 ns        0.165 ns
+``spi_sclk`` skew           0.388 ns        0.239 ns        0.146 ns
 ==========================  ==============  ==============  ==============
 
 The output registers are within 0.005 ns of each other at the slow corner
-(layout run 69). On layout run 31 the hit inputs reached their first sampler
+(layout run 69, measured with the report of that release). On layout run
+31 the hit inputs reached their first sampler
 stages 4.57 to 5.03 ns after their pads at the slow corner, a spread of
 0.46 ns over the 96 stages, which adds to the error of each slot boundary.
 This spread was not measured again on layout runs 46 and 69.
@@ -114,21 +122,21 @@ with matched lengths, since board skew reduces the 5.60 ns of setup and hold at 
 window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
 Rishikesh-SYNC interface, section 4.2.
 
-The table below gives what sign-off run ``full9`` left of each output budget
-at 10 pF. The late margin is the setup slack against the budget, and the
+The table below gives what sign-off run ``full12`` left of each output
+budget at 10 pF. The late margin is the setup slack against the budget, and the
 early margin the hold slack.
 
 ================================================  ==============  ==============
 Budget                                            Slow corner     Fast corner
 ================================================  ==============  ==============
-``dout``, ``dout_frame``, late against +1.5 ns    +0.290 ns       +0.801 ns
-``dout``, ``dout_frame``, early against -1.5 ns   +0.755 ns       +1.003 ns
-``spi_miso``, 10 ns to the pad                    +2.382 ns       +6.657 ns
+``dout``, ``dout_frame``, late against +1.5 ns    +0.333 ns       +0.827 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.609 ns       +0.931 ns
+``spi_miso``, 10 ns to the pad                    +2.590 ns       +6.771 ns
 ================================================  ==============  ==============
 
 A load above 10 pF is not covered by sign-off. The pads' delay tables reach
 15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
-that line, and at the slow corner 0.29 ns of extra delay already leaves the
+that line, and at the slow corner 0.33 ns of extra delay already leaves the
 window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
 so it cannot share a line with another SPI slave.
 
@@ -139,20 +147,22 @@ so it cannot share a line with another SPI slave.
 The SPI format and its pin timing are given in the Rishikesh-SYNC
 interface, section 5. The budgets count from the ``spi_sclk`` edge at its
 pad, where the master sees it. The table below gives the margins that
-sign-off run ``full9`` left on the SPI pins at the slow corner, where each
+sign-off run ``full12`` left on the SPI pins at the slow corner, where each
 is smallest.
 
 ============================================  ====================
 Path                                          Margin
 ============================================  ====================
-``spi_miso`` to its pad, 10 ns budget         +2.382 ns (setup)
-``spi_cs_n`` rise to the ``spi_miso`` flop    +3.15 ns (recovery)
-``spi_mosi`` to the SPI flops                 +49.4 ns (setup)
+``spi_miso`` to its pad, 10 ns budget         +2.590 ns (setup)
+``spi_cs_n`` rise to the ``spi_miso`` flop    +3.95 ns (recovery)
+``spi_mosi`` to the SPI flops                 +49.5 ns (setup)
 ============================================  ====================
 
-The spread of the ``spi_sclk`` tree over its 99 sinks was 0.67 ns at the
-slow corner in ``full6`` (layout run 46); it was not measured again on
-layout run 69.
+The spread of the ``spi_sclk`` tree over its 99 sinks, each at its active
+edge, is 0.388 ns at the slow corner on layout run 71 (section 2). On
+release 1.1 it was 0.735 ns, because ``u_spi.miso_bit``, which shifts out on
+the falling edge, came last behind the pad's slower falling edge; its
+branch now starts at the tree's root.
 
 The spacing of requests in ``clk`` cycles matters where ``clk`` pauses. The
 host then follows the rules of the Rishikesh-SYNC specification, section
@@ -167,8 +177,9 @@ host then follows the rules of the Rishikesh-SYNC specification, section
 
 Scan replaces every flip-flop of the chip. The SRAM macros are not on the
 chains and are tested by the memory BIST through SPI. The table below gives
-the eight chains of layout run 69, read from the layout flow's chain report. Every
-chain has one lockup latch ahead of its falling-edge flops.
+the eight chains of layout runs 69 and 71, read from the layout flow's chain
+report. Every chain has one lockup latch ahead of its falling-edge flops. On
+the chips of ECO 1, chains 2 and 5 are one flop longer (section 8).
 
 =====  ===============  ===========  ======  ==================
 Chain  Scan input       Scan output  Flops   Falling-edge flops
@@ -219,31 +230,31 @@ sampled at the next one. The clock tree reaches the flops 2.3 to 2.8 ns
 after the pad at the slow corner, so every input that a flop samples in test
 mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
 pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
-``fc_cal`` and ``spi_mosi`` (layout runs 46 and 69). ``rst_n`` has none, because it
+``fc_cal`` and ``spi_mosi`` (layout runs 46, 69 and 71). ``rst_n`` has none, because it
 is held high.
 
 The table below gives the hold margin that the chains leave at the window's
-0 ns edge, from the shift mode of sign-off run ``full9``.
+0 ns edge, from the shift mode of sign-off run ``full12``.
 
 ======================  ==============  ==============
 Input                   Slow corner     Fast corner
 ======================  ==============  ==============
-Hit inputs, worst       +0.234 ns       +0.059 ns
-``fc_bcr``              +1.124 ns       +0.442 ns
-``fc_cal``              +0.793 ns       +0.324 ns
-``scan_en``             +2.054 ns       +0.779 ns
+Hit inputs, worst       +0.240 ns       +0.063 ns
+``fc_bcr``              +1.112 ns       +0.439 ns
+``fc_cal``              +0.800 ns       +0.332 ns
+``scan_en``             +2.034 ns       +0.774 ns
 ======================  ==============  ==============
 
 The margin on the hit inputs is thin (``hit_in[16]`` is the worst). An input
 edge that reaches its pad more than 0.06 ns before the ``clk`` edge at the
 fast corner can be taken by that edge. The tester should therefore place its input edges well inside the
 window, for example 5 ns after the ``clk`` edge. The setup margins were
-taken with the edge at 10 ns, and the smallest of them, 8.34 ns on
-``scan_en`` at the slow corner (``full9``), grows by the same 5 ns.
+taken with the edge at 10 ns, and the smallest of them, 8.08 ns on
+``scan_en`` at the slow corner (``full12``), grows by the same 5 ns.
 
 Outputs change after a rising edge and are valid from 10 ns before the next
 one. The scan outputs meet this with over 28 ns to spare at the slow corner
-(``full9``).
+(``full12``).
 
 
 6. South-west keep-out
@@ -256,7 +267,7 @@ The south-west corner of the core, 250 × 250 um, is kept free for a
 radiation and process monitor. In die coordinates it spans x = 370.08 to
 620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
 and a routing obstruction on every metal. It has no cells, no macros and no
-power grid (floorplan check on the routed DEF of layout run 69), and no
+power grid (floorplan check on the routed DEF of layout run 71), and no
 routing crosses it.
 
 6.2 Power grid and ring around it
@@ -308,18 +319,21 @@ sides, with the 48 hit inputs, have no IO supply pad, and their pads take
 the IO supply through the abutted pad ring from the other sides. IOVDD and
 IOVSS feed no core cell or macro.
 
-The pads take 44.2 mW of the power virus's 250.6 mW at the typical corner
-with 10 pF loads (``full9``). The static IR drop of the core supply under
-the power virus is 0.666% (7.99 mV) on VDD and 0.690% (8.28 mV) on VSS
-(``full9``), against the specification's 1.6%. At 1.25 times the power the
-drops become 0.832% and 0.863%, within the budget of 2%. That analysis
+The pads take 44.2 mW of the power virus's 250.7 mW at the typical corner
+with 10 pF loads (``full12``). The static IR drop of the core supply under
+the power virus is 0.666% (7.99 mV) on VDD and 0.692% (8.30 mV) on VSS
+(``full12``), against the specification's 1.6%. At 1.25 times the power the
+drops become 0.833% and 0.865%, within the budget of 2%. That analysis
 leaves out the pads' own current and the IO supply, so neither the drop on
 IOVDD and IOVSS nor the noise of outputs switching together was analysed.
 
 The core draws 172.1 mA per rail. The table below gives each core supply
-pad's share from the IR report of sign-off run ``full9``. The north pads
-carry more than the 50 mA per pad that the specification plans, so their
-bond wires should be kept short.
+pad's share from the IR report of sign-off run ``full12``. The north pads
+carry more than the 50 mA per pad that the specification plans as a share.
+A pad's own pins can carry about 1 A, and every wire and via of the grid
+stays within its current density limit at 1.25 times the power (the
+Rishikesh-SYNC specification, section 16.3), but the north pads' bond wires
+should still be kept short.
 
 =======  ============  ============  ============  ============  ============
 Rail     West (mA)     South 0 (mA)  South 1 (mA)  East (mA)     North (mA)
@@ -329,7 +343,7 @@ VSS      9.7           28.8          33.7          37.9          61.9
 =======  ============  ============  ============  ============  ============
 
 The core holds 23,257 ``sg13g2_decap_8`` cells, 825.6 pF between VDD and
-VSS at 35.5 fF a cell (layout run 69).
+VSS at 35.5 fF a cell (layout runs 69 and 71).
 
 
 8. ECO 1: line test and revision 2
@@ -362,6 +376,14 @@ sampled at that edge is invalid, with or without the line test, and must
 not be judged. After reset ``LINE_TEST`` is 0, and the test restarts at
 0xAAAA once it is set again.
 
+In test mode nothing changes at the pins but the chain lengths. The two new
+flip-flops are scan flip-flops at the ends of chains 2 (``u_regs.line_test``)
+and 5 (``u_readout.idle_phase``), which grow to 1,229 flops, so a tester
+that shifts an ECO 1 chip takes 1,229 shift cycles for its longest chain,
+one more than for the base level. The ECO's own chain report and order come
+with its layout (``scan_chains.rpt`` and ``scan_chains.order`` of the flow
+variant ``eco1``).
+
 An idle port with the pattern toggles all 16 lines every word, 16 x 10 pF
 x (3.3 V)\ :sup:`2` x 35.2 MHz, about 61 mW in the output pads at 10 pF.
 That is the IO supply's worst case, above the 44.2 mW of all pads under
@@ -374,34 +396,33 @@ the core. The ECO level's own sign-off run measured the power virus within
 9. Known limits
 ===============
 
-The design is not signed off. Sign-off run ``full9`` ended in SIGNOFF OPEN
+The design is not signed off. Sign-off run ``full12`` ended in SIGNOFF OPEN
 with 28 checks passed, the lock check among them, and one item open. The
 mutant check caught 25 of 30 mutants against 85%, and the five survivors
 change nothing at the pins (run record "Mutants that survive the
 testbench"). The checks frozen, rebuilt, levels and faults did not apply to
 that run, and record wrote the run's figures rather than comparing them.
-Setup slack is +0.235 ns and hold slack +0.050 ns, DRC and LVS are clean,
-and the routing check passed.
+Setup slack is +0.212 ns and hold slack +0.050 ns, DRC and LVS are clean,
+and the routing check passed. The ECO level's own run is given in section 8.
 
 The figures above carry the limits below.
 
 * The sign-off parasitics leave the metal fill out. The project's fill
   check bounds its coupling by timing the fill as grounded shapes, and every
-  slack stays met with it (smallest setup +0.084 ns, smallest hold
-  +0.023 ns in the shift mode, layout run 69).
-* The thinnest margins of ``full9`` are hold at +0.050 ns in the shift mode
-  (a scan input of the register file's read data) and +0.076 ns in the
-  functional mode (an SRAM BIST address pin), both at the fast corner, and
-  setup at +0.235 ns (the synchronized reset to the enable of a north
-  channel's clock gate) and +0.290 ns (the ``dout`` late budget), both at
-  the slow corner.
-* Global routing of layout run 69 ends with no overflow (10 tracks in
-  layout run 46, 1,243 in layout run 31). The routing check and DRC of
-  sign-off run ``full9`` passed.
+  slack stays met with it (smallest setup +0.161 ns, smallest hold
+  +0.027 ns in the shift mode, layout run 71).
+* The thinnest margins of ``full12`` are hold at +0.050 ns in the shift
+  mode (the register file's write address from the SPI side) and +0.084 ns
+  in the functional mode (an SRAM write data pin), both at the fast corner,
+  and setup at +0.212 ns (a BIST collar's fail flag) and +0.333 ns (the
+  ``dout`` late budget), both at the slow corner.
+* Global routing of layout runs 69 and 71 ends with no overflow (10 tracks
+  in layout run 46, 1,243 in layout run 31). The routing check and DRC of
+  sign-off run ``full12`` passed.
 * The timing models of the hand-off views differ from the flat timing of
-  the final netlist by up to 50 ps at the ``spi_cs_n`` recovery and removal
-  checks (read-back of the views of layout run 69; up to 97 ps on layout run
-  46), against 20 ps elsewhere.
+  the final netlist by up to 52 ps at the ``spi_cs_n`` recovery and removal
+  checks (read-back of the views of layout runs 69 and 71; up to 97 ps on
+  layout run 46), against 20 ps elsewhere.
 * The kit's extra DRC rules were not run, and 1,034 markers where a bond pad
   meets its pad cell lie inside black boxes and were not counted.
 * The antenna check could not judge the inputs of the bond pads and of

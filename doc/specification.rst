@@ -945,8 +945,12 @@ Global routing of layout run 69 ends with no overflow, from 1,243 tracks in
 layout run 31 and 10 in layout run 44; the layout run records "Runs 33 to
 47: floorplan for routing, decap and the fill margin" and "Runs 49 to 69:
 the west strip's routes and a global route without overflow" give the
-steps. The routed core utilization of layout run 69 is 56.0% without the
-decap and filler cells.
+steps. Layout run 71 of release 1.2, with the same placement and a changed
+SPI clock branch, ends global routing with 7 tracks over the pin-access
+reserve in 7 gcells, all with free tracks, which detailed routing clears
+(record "Run 70: skew of every clock tree at its active edges"). The
+routed core utilization of layout run 69 is 56.0% without the decap and
+filler cells, and 55.9% in layout run 71.
 
 14.3 Pad order
 --------------
