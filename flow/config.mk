@@ -94,11 +94,35 @@ export POST_RESIZE_TCL        = $(LAYOUT_DIR)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(LAYOUT_DIR)/placed_def.tcl
 export SKIP_REPORT_METRICS    = 1
 
+# Spare cells, fixed on the first global placement: a cluster for each 800
+# logic cells of a region and at least one in each. The control strip and
+# the readout, which hold the register file and the output logic where
+# changes land most, get more until every flop there has a cluster within
+# 150 um. Along the east margin one stands every 150 um of the output data
+# registers' span, since each of the sixteen registers needs a gate of its
+# own for a data-path change and up to six of them gather where the margin
+# ends below the derandomizer. Each tie-low cell takes at most the Liberty's
+# fanout limit of 8. Nothing stands within a gcell of the gcells where
+# global routing of layout run 71 ended over its reserve (x0 y0 x1 y1 in um).
+export SPARE_CLUSTER = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+                       sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_and2_1 \
+                       sg13g2_or2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 \
+                       sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_4
+export SPARE_LOGIC_PER_CLUSTER = 800
+export SPARE_EAST_PITCH        = 150
+export SPARE_REACH             = 150
+export SPARE_COVER             = south readout
+export SPARE_TIE_FANOUT        = 8
+export SPARE_AVOID = 712.8 655.2 720.0 662.4    712.8 705.6 720.0 712.8 \
+                     748.8 705.6 756.0 712.8    1159.2 1252.8 1166.4 1260.0 \
+                     856.8 1915.2 864.0 1936.8
+
 # ----------------------------------------------------------------------------
 # Timing repair, clock tree and routing
 # ----------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN = 0.0
+export DATA_SLEW_LIMIT    = 1.0
 export HOLD_SLACK_MARGIN  = 0.1
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = TopMetal1

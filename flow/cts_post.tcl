@@ -81,6 +81,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 
+source [file join [file dirname [info script]] slew_limit.tcl]
+repair_design_helper
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -22,6 +22,12 @@ set ::layer(TopMetal1) [$tech findLayer TopMetal1]
 set ::layer(TopMetal2) [$tech findLayer TopMetal2]
 set strap_width [ord::microns_to_dbu 60.0]
 
+# The kit's extra rules want a slit in any top metal wider than 30 um
+# outside the pads (Slt.c), so each strap is drawn as stripes of at most
+# 27 um with 6 um between them, clear of the wide-metal spacing.
+set ::stripe_width [ord::microns_to_dbu 27.0]
+set ::stripe_gap   [ord::microns_to_dbu 6.0]
+
 # VDD is the outer ring and VSS the inner one; a strap ends at the inner
 # edge of its own ring.
 set reach(VDD) [ord::microns_to_dbu [expr {$::ring_offset + $::ring_width + $::ring_spacing}]]
@@ -44,11 +50,23 @@ proc pin_depth {master pin layer_name} {
   return [list $bottom $top]
 }
 
-proc add_strap {net layer_name x0 y0 x1 y1} {
+# A strap from a to b along its length, from low to high across it, in
+# stripes
+proc add_strap {net layer_name vertical_row a b low high} {
   set layer $::layer($layer_name)
-  set wire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $wire $layer [expr {min($x0,$x1)}] [expr {min($y0,$y1)}] \
-    [expr {max($x0,$x1)}] [expr {max($y0,$y1)}] STRIPE
+  set wire  [odb::dbSWire_create $net ROUTED]
+  set width [expr {$high - $low}]
+  set count [expr {int(ceil(double($width + $::stripe_gap) / ($::stripe_width + $::stripe_gap)))}]
+  set piece [expr {($width - ($count - 1) * $::stripe_gap) / $count}]
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    set start [expr {$low + $stripe * ($piece + $::stripe_gap)}]
+    set end   [expr {$stripe == $count - 1 ? $high : $start + $piece}]
+    if {$vertical_row} {
+      odb::dbSBox_create $wire $layer [expr {min($a,$b)}] $start [expr {max($a,$b)}] $end STRIPE
+    } else {
+      odb::dbSBox_create $wire $layer $start [expr {min($a,$b)}] $end [expr {max($a,$b)}] STRIPE
+    }
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -123,9 +141,9 @@ foreach inst [$block getInsts] {
         set low  [expr {max($low, [$core yMin] - $reach($net_name) + $clearance)}]
         set high [expr {min($high, [$core yMax] + $reach($net_name) - $clearance)}]
       }
-      add_strap $net $layer_name $a $low $b $high
+      add_strap $net $layer_name 1 $a $b $low $high
     } else {
-      add_strap $net $layer_name [expr {$centre - $half}] $a [expr {$centre + $half}] $b
+      add_strap $net $layer_name 0 $a $b [expr {$centre - $half}] [expr {$centre + $half}]
     }
   }
 }

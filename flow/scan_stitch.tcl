@@ -200,6 +200,12 @@ if {$unplaced > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 
@@ -215,18 +221,18 @@ set enable_net [lindex [pad_core scan_en] 0]
 # Flops
 # ----------------------------------------------------------------------------
 
-# Every flop with a scan input joins a chain. Synchronizer first stages are
-# known by name and never end a chain, since the crossing check would see
-# them drive the output port.
+# Every flop with a scan input joins a chain, spares aside. Synchronizer
+# first stages are known by name and never end a chain, since the crossing
+# check would see them drive the output port.
 set rising  {}
 set falling {}
 array set ::flop_data {}
 foreach inst [$block getInsts] {
   set scan_pin [$inst findITerm SCD]
-  if {$scan_pin eq "NULL"} {
+  set name [$inst getName]
+  if {$scan_pin eq "NULL" || [string match spare_* $name]} {
     continue
   }
-  set name [$inst getName]
   set first_stage [regexp {(sync_q\\?\[0\\?\]|first_q)} $name]
   set ::flop_data($inst) [list {*}[center $inst] $first_stage]
   if {[falling_clock [[$inst findITerm CLK] getNet]]} {
@@ -401,6 +407,25 @@ foreach flops $chain_order {
   foreach flop $flops {
     lappend loads [$flop findITerm SCE]
   }
+}
+
+# Each spare flop's enable pin follows the chain flop nearest to it, so that
+# it shares that flop's leaf.
+foreach spare_pin $::spare_enable_pins {
+  lassign [center [$spare_pin getInst]] spare_x spare_y
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach load $loads {
+    lassign [center [$load getInst]] load_x load_y
+    set distance [expr {abs($load_x - $spare_x) + abs($load_y - $spare_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set loads [linsert $loads [expr {$best + 1}] $spare_pin]
 }
 set level 0
 set buffers {}
