@@ -34,6 +34,32 @@ kept.
      - ``tests/cases/bad_floorplan.py``: engine 0's macro turned upright, one
        scan flop plain
      - ``FAIL array orientation and pins`` and ``FAIL scan flops``, exit 1
+   * - ``scripts/check_floorplan.py``
+     - ``tests/cases/bad_spares.py`` on the placed layout with spare cells: a
+       NAND2 of ``spare_channel1w_1`` moved into the column gap, an input of
+       ``spare_west_2`` left open, a spare flop's SCD put on a register's Q
+       and the flop added to chain 0 of a chain order beside the DEF, another
+       spare flop's CLK put on its reset net, and the XOR2 of
+       ``spare_readout_3`` removed
+     - ``FAIL spare clusters complete``, ``spare placement``, ``spare inputs
+       tied``, ``spare flops off chains`` and ``spare flop clock``, exit 1
+   * - ``scripts/check_floorplan.py``
+     - the placed DEF of release 1.2 and its final DEF after the last
+       repair, which hold no spare cells
+     - ``FAIL spare regions``, none in any of the 11 regions, exit 1
+   * - ``scripts/check_floorplan.py``
+     - ``tests/cases/bad_spare_clock.py`` on the routed layout with spare
+       cells: the CLK of ``spare_readout_2_sdfrbpq_1_0`` moved to a leaf of
+       the ``spi_sclk`` tree
+     - ``FAIL spare flop clock``, exit 1
+   * - ``scripts/check_placed.tcl``
+     - ``tests/cases/bad_spare_pins.py`` on the placed layout with spare
+       cells: a register flop's D tied to a spare tie-low, one spare flop's D
+       and another's CLK left open
+     - ``CHECK FAIL: 175 spare flop pins held by their own tie-low, 176
+       expected, 1 off it``, ``CHECK FAIL: 1 register data pins outside the
+       spares held by a tie cell`` and ``CHECK FAIL: check_setup reported 2
+       unconstrained endpoints or clocking faults``, exit 1
    * - Equivalence (``make equiv-synth``)
      - the synthesized netlist with one NAND2 that reads the record queue's
        valid bit made a NOR2
@@ -55,6 +81,11 @@ kept.
        failed mode session. On layout run 69 itself the report fails at
        ``spi_sclk`` (record "Run 70: skew of every clock tree at its active
        edges")
+   * - ``scripts/clock_tree_report.tcl``
+     - the routed DEF from ``tests/cases/bad_spare_clock.py``
+     - ``SPARE func spare_readout_2_sdfrbpq_1_0/CLK is no sink of clk`` and
+       ``87 among the sinks of clk FAIL`` in func and mbist, exit 1. In
+       shift the SPI tree carries clk, so the flop is still a sink there
    * - ``scripts/current_density.py``
      - release 1.0's grid currents with one Metal1 resistor raised to
        0.300 mA, with the Via4 limit lowered to 0.01 mA, with two resistors
@@ -72,11 +103,67 @@ kept.
      - release 1.1's synthesized netlist
      - fails at ``ID`` 0x52530001 and ``CONTROL`` 0x1, no pattern words
 
-Note that ``check_setup`` alone did not notice the missing hit-input bounds:
-it judges endpoints, and a synchronizer's first flop is a clocked endpoint
-whatever reaches it. The placed-layout gate therefore also requires every
-input that is no clock and is not held by case analysis to start a timed
-path.
+Note that ``check_setup`` alone did not notice the missing hit-input
+bounds. The gate accepted a listed endpoint unless ``report_checks`` printed
+"No paths found", and in this OpenROAD ``report_checks`` prints nothing into
+``with_output_to_variable``, so every listed pin was accepted. The paths are
+now counted with ``find_timing_paths``, and the same SDC on the placed layout
+with spare cells fails with 104 ``check_setup`` lines besides the 48 input
+ports. The placed-layout gate still requires every input that is no clock
+and is not held by case analysis to start a timed path.
+
+Spare cells
+-----------
+
+The spare-cell rows were made from the layout with spare clusters at the
+base level (44 clusters, 88 spare flops), placed, routed and after the last
+repair. The unchanged inputs pass, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Check
+     - Input
+     - Result
+   * - ``scripts/check_floorplan.py``
+     - placed, clock-tree, routed and final DEF
+     - every spare item passes, 44 clusters in the 11 regions (west 7,
+       north 7, each channel half 2, south 4, readout 9, east 5)
+   * - ``scripts/check_placed.tcl``
+     - placed DEF
+     - 176 of 176 spare flop pins on their own tie-low, 2 synchronizer first
+       stages held high, ``PLACED CHECK PASS``
+   * - ``scripts/clock_tree_report.tcl``
+     - routed DEF of the base level with its sign-off parasitics
+     - ``88 among the sinks of clk PASS`` in func, shift and mbist, ``CLOCK
+       PASS``
+
+``check_setup`` lists no pin that a tie cell holds constant, so neither a
+spare's D and SCD nor a register's D tied low appears in it, and an open
+spare CLK is listed only with ``-no_clock``. The gate therefore counts the register
+data pins on tie cells from the netlist and runs ``check_setup`` with
+``-no_clock`` as well. A spare flop's D and SCD must sit on a tie-low of its
+own cluster, four pins in each cluster, and a synchronizer's first stage may
+take its D from a tie-high. Any other data pin on a tie cell fails. A spare's
+tie-held pin is still accepted and counted if ``check_setup`` lists it. The
+former gate passed the DEF from ``tests/cases/bad_spare_pins.py``.
+
+The floorplan check takes a spare flop's CLK before clock tree synthesis on
+the net of the ``clk`` pad. After it, the CLK net must be driven by a
+``clkbuf_*`` or ``clock_*`` buffer or inverter whose chain reaches the pad
+through buffers and an even number of inverters. Four spare flops hang from
+a ``clkbuf_0_clock_rib_*`` buffer rather than a leaf inverter, which is
+accepted. RESET_B must hang from a ``reset_buf_*`` buffer whose chain of
+buffers leads back to the reset test-mode multiplexer, and SCE from a
+``scan_en_buf_*`` buffer whose chain leads back to the ``scan_en`` pad.
+
+The clock report was run on the base level with the parasitics of its
+sign-off run before the last repair, because the sign-off parasitics of the
+final layout were not yet there. With the flow's own SPEF of the base level
+instead, the trees miss the skew limit (clk 1.507 ns at the slow corner), as
+they do on release 1.2's base layout with its own (1.524 ns), while the spare
+lines are the same.
 
 Pinout check
 ------------

@@ -357,6 +357,7 @@ set counts {}
 set undecided {}
 set unclocked {}
 set latch_pins {}
+set spare_sinks {}
 dict for {cell_name pins} $clock_pins {
   foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $cell_name"] {
     foreach pin [get_pins -of_objects $instance] {
@@ -415,6 +416,9 @@ dict for {cell_name pins} $clock_pins {
         dict incr counts [list $clock $group $edge $mark]
         if {$kind eq "latches"} {
           dict set latch_pins $clock $pin_name $mark
+        }
+        if {$kind eq "flops" && [string match spare_* $label]} {
+          dict lappend spare_sinks $clock $label
         }
 
         foreach corner $corners {
@@ -499,6 +503,48 @@ foreach line [lrange $undecided 0 19] {
 if {[llength $undecided]} {
   puts "EDGE $mode [llength $undecided] sinks with no single active edge FAIL"
   lappend reasons "[llength $undecided] sinks with no single active edge"
+}
+
+# Spare flops, two in each cluster, are sinks of clk like any other flop.
+# Their D and SCD pins are held by tie cells, but only clock pins are judged
+# here, so none of those is flagged.
+set spare_flops {}
+set spare_clusters {}
+foreach cell [get_cells -quiet spare_*] {
+  set name [get_full_name $cell]
+  if {[regexp {^(spare_[a-z0-9]+_[0-9]+)_} $name -> cluster] && $cluster ni $spare_clusters} {
+    lappend spare_clusters $cluster
+  }
+  set pins [expr {[dict exists $clock_pins [get_property $cell ref_name]] ?
+    [dict get $clock_pins [get_property $cell ref_name]] : {}}]
+  dict for {pin_name description} $pins {
+    if {[lindex $description 0] eq "flops"} {
+      lappend spare_flops $name/$pin_name
+    }
+  }
+}
+if {"clk" in $trees} {
+  set sinks [expr {[dict exists $spare_sinks clk] ? [dict get $spare_sinks clk] : {}}]
+  set missing {}
+  foreach pin $spare_flops {
+    if {$pin ni $sinks} {
+      lappend missing $pin
+    }
+  }
+  set expected [expr {2 * [llength $spare_clusters]}]
+  foreach pin [lrange $missing 0 19] {
+    puts "SPARE $mode $pin is no sink of clk"
+  }
+  set verdict PASS
+  if {[llength $missing] || [llength $spare_flops] != $expected} {
+    set verdict FAIL
+    lappend reasons "[llength $missing] of [llength $spare_flops] spare flops no sink of clk,\
+      $expected expected"
+  }
+  puts "SPARE $mode [llength $spare_clusters] clusters, [llength $spare_flops] spare flops\
+    ($expected expected), [llength $sinks] among the sinks of clk $verdict"
+} else {
+  puts "SPARE $mode no clk tree in this mode, [llength $spare_flops] spare flops not judged"
 }
 
 foreach clock $trees {
