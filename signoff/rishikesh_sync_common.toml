@@ -132,15 +132,6 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches ahead of each chain's falling-edge segment, transparent while clk is low, so that every flop holds one bit per shift cycle; they feed only scan inputs"
 
 # ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-# The kit's extra rules are left out, as at a release of a design of over
-# 10,000 cells; the main rules and the density rules run in full.
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
 # Power: the power-virus run of the testbench, over its 20,000 counted cycles
 # ----------------------------------------------------------------------------
 [power]
