@@ -18,7 +18,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 .PHONY: test model-test bench layout layout-check early check-floorplan \
         placed-timing picture gds fill fill-timing clock-report congestion decap-capacitance \
         pinout pinout-check check-floorplan-routed ir-report current-density signoff clean \
-        eco1-gds eco-bench eco-picture
+        eco1-gds eco-bench eco-picture slew-report spare-table eco-spare-map
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -133,6 +133,17 @@ clock-report:
 	  > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; cat $(CHECKS_DIR)/clock_report.log; \
 	  test $$status -eq 0
 
+# Slew of every data net at the slow corner on sign-off's parasitics, held
+# to the specification's limit, the one the flow's repair works to
+SLEW_LIMIT ?= $(shell sed -n 's/^export DATA_SLEW_LIMIT *= *//p' flow/config.mk)
+
+slew-report:
+	mkdir -p $(CHECKS_DIR)
+	SLEW_DEF=$(FINAL_LAYOUT)/6_final.def SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  SLEW_LIMIT=$(SLEW_LIMIT) SLEW_REQUIRE=1 openroad -no_splash -exit scripts/slew_report.tcl \
+	  > $(CHECKS_DIR)/slew_report.log 2>&1; status=$$?; \
+	  grep -E "^(SLEW|BIN|WORST)" $(CHECKS_DIR)/slew_report.log; test $$status -eq 0
+
 # Global-route overflow of the base layout by area and layer, and its map
 FLOW_REPORTS := build/flow/reports/ihp-sg13g2/rishikesh_sync/base
 FLOW_LOGS    := build/flow/logs/ihp-sg13g2/rishikesh_sync/base
@@ -186,6 +197,11 @@ current-density:
 	  > $(IR_REPORT_DIR)/current_density.txt 2>&1; status=$$?; \
 	  cat $(IR_REPORT_DIR)/current_density.txt; test $$status -eq 0
 
+# The committed table of the spare clusters, generated from the final DEF
+spare-table:
+	$(PYTHON) scripts/spare_table.py $(FINAL_LAYOUT)/6_final.def --guides $(PLACED_DEF) \
+	  --run "$(PINOUT_RUN)" --output doc/spare_cells.rst
+
 # ----------------------------------------------------------------------------
 # ECO 1: line test and revision, on the base layout after its last repair
 # ----------------------------------------------------------------------------
@@ -206,6 +222,14 @@ eco1-gds: eco-sources
 eco-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_LAYOUT)/6_final.def LAYOUT_PNG=doc/images/eco1_cells.png \
 	  openroad -no_splash -gui scripts/eco_picture.tcl
+
+# ECO 1 gate by gate on the base's spare cells, as a metal-only change would
+# take it; a gate with no spare within 150 um of its loads fails
+eco-spare-map:
+	mkdir -p build/eco
+	$(PYTHON) scripts/eco_spare_map.py $(ECO_LAYOUT)/6_final.def $(ECO1_LAYOUT)/6_final.def \
+	  $(FLOW_RESULTS)/scan_chains.order --output build/eco/spare_map.rst --fail-on-gap \
+	  > build/eco/spare_map.log 2>&1; status=$$?; cat build/eco/spare_map.log; test $$status -eq 0
 
 eco-bench: eco-sources
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
@@ -234,9 +258,10 @@ ECO1_CHECKS = FINAL_LAYOUT=$(ECO1_LAYOUT) SIGNOFF_OUT=$(ECO1_SIGNOFF) CHECKS_DIR
 # at 0, and its verdict at OPEN.
 BASE_CHECKS := clock-report check-floorplan check-floorplan-routed netlist-xcheck netlist-mbist \
   scan-shift fill-timing views scan-shift-final netlist-xcheck-final netlist-mbist-final \
-  pinout-check ir-report current-density
+  pinout-check ir-report current-density slew-report
 ECO1_CHECK_TARGETS := clock-report check-floorplan-routed fill-timing views scan-shift-final \
-  netlist-xcheck-final netlist-mbist-final pinout-check ir-report current-density
+  netlist-xcheck-final netlist-mbist-final pinout-check ir-report current-density slew-report \
+  eco-spare-map
 
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
