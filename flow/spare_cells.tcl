@@ -187,7 +187,7 @@ set cells {}
 foreach master_name $cluster_masters {
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
-    utl::error FLW 780 "No cell $master_name for the spare clusters."
+    utl::error FLW 850 "No cell $master_name for the spare clusters."
   }
   set short [string map {sg13g2_ {}} $master_name]
   if {![info exists master_count($short)]} {
@@ -245,7 +245,7 @@ foreach cell $cluster_order {
 }
 set cluster_width [expr {ceil(max([lindex $row_width 0], [lindex $row_width 1]) / $site_width) * $site_width}]
 set cluster_height [expr {2 * $row_height}]
-utl::info FLW 781 [format "Spare cluster: %d logic cells, %d tie cells, %d tied pins, %.2f x %.2f um." \
+utl::info FLW 851 [format "Spare cluster: %d logic cells, %d tie cells, %d tied pins, %.2f x %.2f um." \
   $logic_count [expr {$tie_count + 1}] [llength $tied_pins] $cluster_width $cluster_height]
 
 # ----------------------------------------------------------------------------
@@ -291,7 +291,7 @@ foreach pair $pairs {
   lappend regions [list channel$number$side [list $name_a $name_b]]
 }
 if {[llength $pairs] == 0} {
-  utl::error FLW 782 "No facing engine guides found for the channel clusters."
+  utl::error FLW 852 "No facing engine guides found for the channel clusters."
 }
 lappend regions [list south control]
 lappend regions [list readout {readout_packer derandomizer}]
@@ -403,12 +403,12 @@ foreach region $regions {
     incr logic [guide_cells $guide]
   }
   if {[llength $boxes] == 0} {
-    utl::error FLW 783 "Spare region $name has no placement guide ($guides)."
+    utl::error FLW 853 "Spare region $name has no placement guide ($guides)."
   }
   set count [expr {max(1, int(round($logic / double($logic_per_spare))))}]
   set places [region_places $boxes $count]
   if {[llength $places] == 0} {
-    utl::error FLW 784 "No free place for a spare cluster in region $name."
+    utl::error FLW 854 "No free place for a spare cluster in region $name."
   }
 
   # Where changes land most, more clusters until every flop of the region
@@ -460,7 +460,7 @@ foreach region $regions {
   }
   lappend placed_so_far {*}$places
   lappend plan [list $name $places]
-  utl::info FLW 785 [format "Spare region %s: %d logic cells, %d clusters by count, %d in all, %d flops out of reach." \
+  utl::info FLW 855 [format "Spare region %s: %d logic cells, %d clusters by count, %d in all, %d flops out of reach." \
     $name $logic $by_count [llength $places] [llength $unreachable]]
 }
 
@@ -478,7 +478,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $east_boxes] == 0 || [llength $register_y] == 0} {
-  utl::error FLW 786 "No output port guide or output data pads for the east clusters."
+  utl::error FLW 856 "No output port guide or output data pads for the east clusters."
 }
 set register_y [lsort -real $register_y]
 lassign [union_box $east_boxes] east_x0 east_y0 east_x1 east_y1
@@ -492,13 +492,13 @@ for {set slice 0} {$slice < $count} {incr slice} {
     $east_x1 [expr {$span_y0 + ($slice + 1) * $step + $row_height * 4}]]
   set footprint [best_place $east_boxes $window]
   if {$footprint eq ""} {
-    utl::error FLW 787 "No free place for an east margin spare cluster near y [format %.0f [lindex $window 1]] um."
+    utl::error FLW 857 "No free place for an east margin spare cluster near y [format %.0f [lindex $window 1]] um."
   }
   lappend places $footprint
   lappend forbidden [grow [lrange $footprint 0 3] $cluster_space]
 }
 lappend plan [list east $places]
-utl::info FLW 785 [format "Spare region east: output data registers from y %.0f to %.0f um, %d clusters." \
+utl::info FLW 855 [format "Spare region east: output data registers from y %.0f to %.0f um, %d clusters." \
   $span_y0 $span_y1 [llength $places]]
 
 # ----------------------------------------------------------------------------
@@ -512,7 +512,7 @@ set clock_net [[[$block findInst u_pad_clk.u_cell] findITerm p2c] getNet]
 # reset tree finds it.
 set stage [$block findInst {u_rst_sync.sync_q\[1\]$_DFF_PN0_}]
 if {$stage eq "NULL"} {
-  utl::error FLW 788 "No second stage of the reset synchronizer."
+  utl::error FLW 858 "No second stage of the reset synchronizer."
 }
 set pending [list [[$stage findITerm Q] getNet]]
 set reset_net NULL
@@ -532,7 +532,7 @@ while {$reset_net eq "NULL" && [llength $pending]} {
   }
 }
 if {$reset_net eq "NULL"} {
-  utl::error FLW 789 "No test-mode multiplexer after the reset synchronizer."
+  utl::error FLW 859 "No test-mode multiplexer after the reset synchronizer."
 }
 
 # ----------------------------------------------------------------------------
@@ -593,4 +593,4 @@ foreach region_plan $plan {
   }
 }
 global_connect
-utl::info FLW 790 "$cluster_total spare clusters of $logic_count logic cells, $spare_total cells in all."
+utl::info FLW 860 "$cluster_total spare clusters of $logic_count logic cells, $spare_total cells in all."
