@@ -47,11 +47,15 @@ read_spef $spef_file
 
 # A data net is driven by a core cell and is no part of a clock network.
 # Tie nets are constant, and the pads' outside pins carry the board's load,
-# which their own tables cover; neither is counted.
+# which their own tables cover; neither is counted. Nets that the mode's
+# case analysis holds constant (scan enable and test mode in the functional
+# mode) switch only under the 50 ns shift clock, so they are listed apart.
 set counts [lrepeat [expr {[llength $bins] + 1}] 0]
 set worst {}
 set total 0
 set over 0
+set held 0
+set held_worst 0.0
 foreach net [get_nets *] {
   set driver ""
   set loads {}
@@ -81,6 +85,11 @@ foreach net [get_nets *] {
   if {$slew eq ""} {
     continue
   }
+  if {[sta::pin_sim_logic_value $driver] in {0 1}} {
+    incr held
+    set held_worst [expr {max($held_worst, $slew)}]
+    continue
+  }
   incr total
   set bin 0
   while {$bin < [llength $bins] && $slew > [lindex $bins $bin]} {
@@ -99,6 +108,7 @@ foreach net [get_nets *] {
 
 puts "SLEW layout [file normalize $def_file]"
 puts [format "SLEW %d data nets, %d over the limit of %.2f ns at the slow corner" $total $over $limit]
+puts [format "SLEW %d more nets held constant in this mode, not judged, worst %.3f ns" $held $held_worst]
 set low 0.0
 for {set bin 0} {$bin <= [llength $bins]} {incr bin} {
   set high [expr {$bin < [llength $bins] ? [format %.2f [lindex $bins $bin]] : "up"}]
