@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
     lappend enable_tree $inst
   }
 }
+# The wires of buffers added here have no parasitics until they are
+# routed, so the weakest buffer is kept out: one drove 253 um of new wire
+# at 1.03 ns on sign-off's extraction, over the data-net slew limit.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN) -verbose
 foreach inst $enable_tree {
   $inst setDoNotTouch 1
