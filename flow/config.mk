@@ -97,8 +97,9 @@ export SKIP_REPORT_METRICS    = 1
 # Spare cells, fixed on the first global placement: a cluster for each 800
 # logic cells of a region and at least one in each. The control strip and
 # the readout, which hold the register file and the output logic where
-# changes land most, get more until every flop there has a cluster within
-# 150 um. Along the east margin one stands every 150 um of the output data
+# changes land most, get more until every flop there has two clusters within
+# 150 um, since a register's decode can take more gates than one cluster
+# holds. Along the east margin one stands every 150 um of the output data
 # registers' span, since each of the sixteen registers needs a gate of its
 # own for a data-path change and up to six of them gather where the margin
 # ends below the derandomizer. Each tie-low cell takes at most the Liberty's
@@ -112,6 +113,7 @@ export SPARE_LOGIC_PER_CLUSTER = 800
 export SPARE_EAST_PITCH        = 150
 export SPARE_REACH             = 150
 export SPARE_COVER             = south readout
+export SPARE_COVER_COUNT       = 2
 export SPARE_TIE_FANOUT        = 8
 export SPARE_AVOID = 712.8 655.2 720.0 662.4    712.8 705.6 720.0 712.8 \
                      748.8 705.6 756.0 712.8    1159.2 1252.8 1166.4 1260.0 \

@@ -3,11 +3,13 @@
 # ============================================================================
 
 # The kit's decap cells break M1.b when they go in as fillers after routing,
-# so they are placed here, before detailed routing. They take the middle half
+# so they are placed here, before detailed routing. They take the middle 56%
 # of each free gap in the engines' channels, the front-end strips, the south
 # control strip and around the clock root, where the power virus draws most.
-# The other half and two sites at each end of a gap stay free for the repair
-# after routing and the last repair.
+# The rest and two sites at each end of a gap stay free for the repair after
+# routing and the last repair. At half of each gap, the spare cells and the
+# slew repair's buffers left 767.7 pF (layout run 73), under the 800 pF that
+# the grid is planned with.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -16,7 +18,7 @@ set decap_master [$db findMaster sg13g2_decap_8]
 set decap_width  [$decap_master getWidth]
 set decap_pf     0.0355
 set gap_margin   2
-set gap_share    0.5
+set gap_share    0.56
 
 # ----------------------------------------------------------------------------
 # Target areas

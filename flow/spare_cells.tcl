@@ -21,7 +21,8 @@ set logic_per_spare  $::env(SPARE_LOGIC_PER_CLUSTER)
 set east_pitch       $::env(SPARE_EAST_PITCH)
 set reach            $::env(SPARE_REACH)
 set cover_regions    $::env(SPARE_COVER)
-set max_added        12
+set cover_count      $::env(SPARE_COVER_COUNT)
+set max_added        24
 set avoid_boxes      $::env(SPARE_AVOID)
 set cluster_space    20.0
 set avoid_margin     7.2
@@ -412,8 +413,8 @@ foreach region $regions {
   }
 
   # Where changes land most, more clusters until every flop of the region
-  # has one within reach, each put by the flop that is farthest from any
-  # cluster so far.
+  # has that many within reach, each put by the flop that is farthest from
+  # them so far.
   set flops {}
   foreach guide [expr {$name in $cover_regions ? $guides : {}}] {
     foreach inst [[$block findGroup $guide] getInsts] {
@@ -433,12 +434,13 @@ foreach region $regions {
         continue
       }
       lassign $flop fx fy
-      set nearest Inf
+      set distances {}
       foreach footprint [concat $placed_so_far $places] {
         lassign $footprint x0 y0 x1 y1
-        set distance [expr {abs(($x0 + $x1) / 2.0 - $fx) + abs(($y0 + $y1) / 2.0 - $fy)}]
-        set nearest [expr {min($nearest, $distance)}]
+        lappend distances [expr {abs(($x0 + $x1) / 2.0 - $fx) + abs(($y0 + $y1) / 2.0 - $fy)}]
       }
+      lappend distances Inf Inf
+      set nearest [lindex [lsort -real $distances] [expr {$cover_count - 1}]]
       if {$nearest > $far_distance} {
         set far_distance $nearest
         set far $flop
