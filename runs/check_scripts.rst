@@ -115,9 +115,11 @@ and is not held by case analysis to start a timed path.
 Spare cells
 -----------
 
-The spare-cell rows were made from the layout with spare clusters at the
-base level (44 clusters, 88 spare flops), placed, routed and after the last
-repair. The unchanged inputs pass, as the following table shows.
+The spare-cell rows were made from layout run 72 (44 clusters, 88 spare
+flops), placed, routed and after the last repair. The unchanged inputs pass,
+as the following table shows. Layout run 73 (69 clusters) passes the same
+checks, with 276 of 276 tie-held pins and 138 spare flops among the ``clk``
+sinks.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +140,42 @@ repair. The unchanged inputs pass, as the following table shows.
      - routed DEF of the base level with its sign-off parasitics
      - ``88 among the sinks of clk PASS`` in func, shift and mbist, ``CLOCK
        PASS``
+
+The scripts that report on the spares and on the slew of data nets were
+run on bad inputs too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/slew_report.tcl`` (``make slew-report``)
+     - layout run 73 before the last repair, with a limit of 0.3 ns
+     - ``SLEW FAIL: 5217 data nets over 0.30 ns``, exit 1
+   * - ``scripts/slew_report.tcl``
+     - a sign-off folder without parasitics
+     - ``SLEW_SPEF names no readable file``, exit 2
+   * - ``scripts/spare_table.py``
+     - release 1.2's final DEF (no spares); a spare's component line cut
+       short; a tie-low net cut short; a spare flop's CLK taken off its net;
+       a clock-tree DEF given as the guides
+     - ``SPARE TABLE ERROR`` naming the fault, exit 2, in each case
+   * - ``scripts/eco_spare_map.py``
+     - a missing or malformed chain order; a base without spares; the ECO
+       compared with a start that it was not built on
+     - ``ECO SPARE MAP ERROR`` naming the fault, exit 2, in each case
+   * - ``scripts/check_floorplan.py``
+     - layout run 73's final DEF with a spare flop's SCE moved onto its
+       cluster's tie-low
+     - ``FAIL  spare flop scan enable ... 1 not behind a scan_en_buf_*
+       leaf``; the unchanged DEF, where the last repair put a buffer
+       between a leaf and a spare's SCE, passes
+   * - ``scripts/eco_spare_map.py`` with ``--fail-on-gap``
+     - release 1.2's ECO 1 on layout run 72's placed spares
+     - 11 gaps listed, ``ECO SPARE MAP GAPS``, exit 1; with a limit of
+       500 um, no gap and exit 0
 
 ``check_setup`` lists no pin that a tie cell holds constant, so neither a
 spare's D and SCD nor a register's D tied low appears in it, and an open

@@ -229,6 +229,12 @@ def chain_flops(def_path):
     return None, set()
 
 
+def on_tree(netlist, path, tree_cell):
+    cells = [cell for _, cell in path]
+    first = next((index for index, cell in enumerate(cells) if tree_cell.match(cell)), None)
+    return first is not None and all(BUFFER.match(netlist.master[cell]) for cell in cells[:first + 1])
+
+
 def such_as(items):
     return f", such as {items[0]}" if items else ""
 
@@ -349,12 +355,14 @@ def check_spares(report, def_path, components, connections, wired, config, sizes
         elif net is None or net != clock_root:
             off_clock.append(name)
 
+        # Repair may put a buffer between a tree leaf and its loads, and the
+        # flop is still on the tree behind it.
         path = netlist.upstream(netlist.net_of.get((name, "RESET_B")), BUFFER)
-        if not (path and RESET_TREE_CELL.match(path[0][1]) and reset_net in [n for n, _ in path]):
+        if not (on_tree(netlist, path, RESET_TREE_CELL) and reset_net in [n for n, _ in path]):
             off_reset.append(name)
 
         path = netlist.upstream(netlist.net_of.get((name, "SCE")), BUFFER)
-        if not (path and SCAN_ENABLE_CELL.match(path[0][1]) and path[-1][1] == SCAN_ENABLE_PAD):
+        if not (on_tree(netlist, path, SCAN_ENABLE_CELL) and path[-1][1] == SCAN_ENABLE_PAD):
             off_enable.append(name)
 
     if tree_built:
@@ -364,10 +372,10 @@ def check_spares(report, def_path, components, connections, wired, config, sizes
     report.item(clock_root is not None and not off_clock, "spare flop clock",
                 f"{len(flops)} flops, {len(off_clock)} off the tree; {clock_rule}" + such_as(off_clock))
     report.item(reset_net is not None and not off_reset, "spare flop reset",
-                f"{len(flops)} flops, {len(off_reset)} not on a reset_buf_* leaf of {reset_net}"
+                f"{len(flops)} flops, {len(off_reset)} not behind a reset_buf_* leaf of {reset_net}"
                 + such_as(off_reset))
     report.item(not off_enable, "spare flop scan enable",
-                f"{len(flops)} flops, {len(off_enable)} not on a scan_en_buf_* leaf of {SCAN_ENABLE_PAD}"
+                f"{len(flops)} flops, {len(off_enable)} not behind a scan_en_buf_* leaf of {SCAN_ENABLE_PAD}"
                 + such_as(off_enable))
 
 
