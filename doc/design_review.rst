@@ -15,9 +15,11 @@ the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
 from reading the RTL against the specification, from the testbench and from
 the placed layout; each was fixed in the RTL. Findings L7 to L15 come from
 the routed layout and its sign-off runs, and were fixed in the flow or are
-listed as open. Findings E1 to E4 come from the review of the plan of ECO 1
+listed as open; L16 to L18 from the layout of release 1.3. Findings E1 to E4 come from the review of the plan of ECO 1
 (the line test and revision 2), made before its work started, and each is
-covered by the ECO's own tests and runs.
+covered by the ECO's own tests and runs. Findings S1 to S5 come from the
+review of the plan of release 1.3 (spare cells and the full rule deck), and
+S6 was found while the spare cell stage was written.
 
 
 1. Findings
@@ -346,6 +348,32 @@ covers it.
        specification, section 11.3, says which pins and edges each figure
        takes.
      - ``make clock-report``, layout runs 70 and 71
+   * - L16
+     - The kit's extra rules, run for the first time on release 1.2's GDS,
+       found 10 markers of ``Slt.c.TM1`` and ``Slt.c.TM2``: each core supply
+       pad's strap into the ring was one 60 um wide shape of top metal,
+       where the rule wants a slit above 30 um outside the pad.
+     - blocks sign-off
+     - Each strap is drawn as two 27 um stripes 6 um apart.
+     - the drc check of both levels with the extra rules, layout runs 73
+       and 74
+   * - L17
+     - A data-net slew limit set before a setup repair made that repair
+       string three to four times its buffers, and global routing ended
+       435 tracks over (layout run 72).
+     - risks a target
+     - The limit is set after each setup repair and a slew repair follows
+       it. Global routing still ends 11 tracks over, against release 1.2's
+       7, and the item is listed open.
+     - layout runs 72 to 74, ``make congestion``
+   * - L18
+     - The spares and the slew repair's buffers took free sites from the
+       decoupling cells, which fell to 767.7 pF, under the 800 pF that the
+       grid is planned with (layout run 73).
+     - risks a target
+     - The decoupling cells take 56% of each free gap rather than half:
+       874.6 pF on layout run 74.
+     - layout runs 73 and 74
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so
@@ -395,6 +423,66 @@ covers it.
        supply's worst case, and state that the core's power and IR figures
        stand.
      - integration notes; the ECO level's power run
+   * - S1
+     - The plan's first draft listed the spares' constant outputs under
+       an ``[[allow]]`` entry for constant outputs. That finding covers
+       only output ports whose net is constant, and open spare outputs
+       drive no port, so the entry would match nothing, which fails the
+       structure check at both levels.
+     - blocks sign-off
+     - No ``[[allow]]`` entry for spares. Tied inputs and open outputs are
+       no finding of the structure check.
+     - the structure check of both levels' whole sign-off runs
+   * - S2
+     - Spare flops with their clock tied low would leave their clock pins
+       reached by no clock, so the clock report fails in every mode, and
+       the placed-layout check would list their data, scan and enable pins
+       as unconstrained.
+     - blocks CI and the release
+     - Spare flops are clocked (S4). The placed-layout check counts the
+       pins that a spare's own tie cell holds against four per cluster and
+       fails on any other register pin held by a tie. The clock report
+       counts the spare flops among the ``clk`` sinks.
+     - ``make layout-check`` and ``make clock-report``, each seen failing
+       on bad inputs (record "The project's own checks on bad inputs")
+   * - S3
+     - At one cluster per 800 logic cells the east margin got one cluster,
+       while ECO 1 needs 16 OR gates, one at each output data register
+       spread along the margin. One cluster holds about five OR functions
+       and stood up to 900 um from the farthest register.
+     - blocks the purpose
+     - Clusters along the east margin every 150 um of the registers' span
+       (10 clusters), and ECO 1 mapped gate by gate onto named spares with
+       distances as the acceptance check.
+     - the specification's spare table, ``make eco-spare-map`` in
+       ``make signoff``
+   * - S4
+     - Nothing gave a cluster a free place on a clock, reset and
+       scan-enable leaf nearby. The trees fill their leaves to 8, and
+       ECO 1 found every leaf of ``u_regs.run``'s branch full. A miss found
+       after the base layers are made cannot be fixed in metal.
+     - risks the purpose
+     - Spare flops' clock, reset and scan-enable pins join their trees when
+       these are built, so each spare flop has its own leaves. Only ``D``
+       and ``SCD`` are tied.
+     - the floorplan check's spare flop items, the clock report, the spare
+       table's leaves
+   * - S5
+     - The budget of no global-route overflow had no step behind it. Run 71
+       ended 7 tracks over with the same clock plan, three of them in the
+       south strip, where clusters are required.
+     - risks a target
+     - Clusters keep a gcell away from run 71's overflow gcells, and
+       ``make congestion`` is compared before and after the spares.
+     - layout runs 72a, 72e and 73 (record "Runs 72 to 74: spare cells,
+       the data-net slew limit and the full rule deck")
+   * - S6
+     - A cluster's 34 tied pins on one tie-low cell break the Liberty's
+       fanout limit of 8, which sign-off's electrical check applies to
+       every net.
+     - blocks sign-off
+     - Five tie-low cells per cluster, each holding at most 8 pins.
+     - the floorplan check's spare input item, the electrical check
 
 R7, R8 and R9 are covered by the layout flow, whose floorplan check, clock
 script and power and IR run follow the first layout. R4 and the netlist part

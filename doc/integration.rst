@@ -16,7 +16,7 @@ Rishikesh-SYNC interface.
 
 The layout figures below come from the final layout of release 1.2,
 layout run 71, and its whole sign-off run ``full12``, which ended in
-SIGNOFF OPEN with 28 checks passed and one item open (section 9). Layout
+SIGNOFF OPEN with 28 checks passed and one item open (section 10). Layout
 run 71 was built by ``make signoff`` from a clean checkout of commit
 4d2ae9f, which also built and signed off ECO 1 (section 8).
 
@@ -393,8 +393,49 @@ idles the port, and the line test adds two flip-flops and 38 other cells to
 the core. The ECO level's own sign-off run measured the power virus within
 0.1 mW of the base's.
 
-9. Known limits
-===============
+9. Spare cells and metal-only changes
+=====================================
+
+From release 1.3 the base carries clusters of spare cells (specification,
+section 14.4), so that a fix found after the base layers are made can be
+done in the metal and via layers alone. Every cluster holds two scan
+flip-flops with reset, two each of ``nand2_1``, ``nor2_1``, ``and2_1``,
+``or2_1`` and ``inv_2``, one each of ``xor2_1``, ``mux2_1``, ``a21oi_1``,
+``o21ai_1`` and ``buf_4``, five tie-low cells and one tie-high cell. The
+specification's tables give every cluster's place and each spare
+flip-flop's clock, reset and scan-enable leaf, generated from the final
+layout.
+
+A metal-only change uses them as follows.
+
+1. Map the change onto spares by function and place. ``make
+   eco-spare-map`` does this for a change built as a layout stage, as
+   ECO 1 is: for each new gate it names the spare cells that serve it, the
+   cluster, and the distance to its loads, and it flags a gate with no
+   spare within 150 um. Gates that the cluster lacks are built from two or
+   three of its cells (an OR from ``nor2_1`` and ``inv_2``, or from
+   ``mux2_1`` with the tie-high cell on one data input).
+2. Disconnect the chosen spare's inputs from its tie-low net and wire them
+   to the change's signals. The tie-low net keeps its other pins. Outputs
+   are open in the base and are wired to the loads.
+3. A spare flip-flop already has its clock, reset and scan-enable leaves.
+   Its ``D`` is rewired, and its ``SCD`` is taken off the tie-low and
+   joined to the last flop of the nearest chain, whose scan output then
+   moves to the spare's ``Q``. That chain grows by one flop, as ECO 1's
+   chains 2 and 5 did, and the tester's shift count follows the longest
+   chain.
+4. Route the changed nets incrementally on the routed database, with every
+   cell locked. The change's sign-off configuration keeps ``base_layers``
+   in its frozen table, which holds every cell, fill included, in its
+   place, so that only the metal and via masks differ.
+
+Spare cells draw no dynamic power in the base. Their inputs are constant,
+and only the spare flip-flops' clock pins toggle, 188 clock pins beside
+about 9,800 flops. The spare cells take 2,162 of the core's cells in 94
+clusters, about 30,400 um2 of its area.
+
+10. Known limits
+================
 
 The design is not signed off. Sign-off run ``full12`` ended in SIGNOFF OPEN
 with 28 checks passed, the lock check among them, and one item open. The

@@ -754,6 +754,17 @@ the SRAM and are checked on the routed layout.
        edge, which leaves 10 ns.
      - Pad about 4.3 ns into 10 pF and clock pad and tree about 2 ns
        (estimates), so about 3.5 ns of margin.
+   * - Slew of a data net, slow corner
+     - At most 1.0 ns, a seventh of the 7.102 ns period. A receiving gate's
+       delay grows by about a quarter of its input slew (``nand2_1`` at
+       23 fF: 0.47 ns at 0.64 ns input slew, 0.63 ns at 1.26 ns), so an
+       edge of 1.7 ns, as on release 1.2's worst path, costs that path
+       about 0.2 ns against one of 1.0 ns. Nets that case analysis holds
+       constant in the functional mode switch only under the 50 ns shift
+       clock and keep the Liberty's 2.5 ns.
+     - Every repair of the flow works to it from the placement's slew
+       repair on (``DATA_SLEW_LIMIT``). ``make slew-report`` checks the
+       final layout on sign-off's parasitics.
    * - Clock insertion from the ``clk`` pad
      - At most 3.5 ns with skew at most 0.6 ns over all sinks. Rising
        0.37 + 3.0 = 3.37 ns, falling 0.94 + 2.5 = 3.44 ns.
@@ -936,10 +947,12 @@ the array's ends. The table below derives the array's place and sizes.
   and the west column's line, for the wires that climb past the array and
   round the keep-out.
 - Decoupling cells (``sg13g2_decap_8``, 35.5 fF between VDD and VSS at the
-  typical corner) take the middle half of each free gap in the engines'
+  typical corner) take the middle 56% of each free gap in the engines'
   channels, the front-end strips, the control strip and around the clock
-  root, before detailed routing. Layout run 69 placed 23,257 of them,
-  825.6 pF (section 16.2).
+  root, before detailed routing, and at least 800 pF in all. Layout run 74
+  placed 24,638 of them, 874.6 pF (section 16.2). At half of each gap, as
+  up to release 1.2, the spare cells and the slew repair's buffers left
+  767.7 pF (layout run 73).
 
 Global routing of layout run 69 ends with no overflow, from 1,243 tracks in
 layout run 31 and 10 in layout run 44; the layout run records "Runs 33 to
@@ -972,6 +985,74 @@ from the layout.
   ``spi_miso``, IOVSS, IOVDD. The ``clk`` pad is in the middle of the side,
   between a VDD and a VSS pad. The first three pads stand in front of the
   keep-out, and their inputs reach the core round it.
+
+
+14.4 Spare cells
+----------------
+
+The base carries clusters of spare cells, so that a later fix can be made
+in the metal layers alone. Each cluster stands in two abutting rows of
+42.7 um and holds the cells below. The tie-low cells are as many as the
+Liberty's fanout limit of 8 needs for the 34 tied pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Connection in the base
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``CLK``, ``RESET_B`` and ``SCE`` on leaves of the clock, synchronized
+       reset and scan-enable trees; ``D`` and ``SCD`` tied low; ``Q`` open.
+       On no scan chain.
+   * - ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``
+     - 2 each
+     - Inputs tied low, output open.
+   * - ``xor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_4``
+     - 1 each
+     - Inputs tied low, output open.
+   * - ``inv_2``
+     - 2
+     - Input tied low, output open.
+   * - ``tielo``
+     - 5
+     - Each holds at most 8 of the cluster's tied pins.
+   * - ``tiehi``
+     - 1
+     - Output open, the cluster's constant one for a change (an OR built
+       from the multiplexer, for example).
+
+Cells are named ``spare_<region>_<n>_<cell>_<k>``, where the region is
+``west``, ``north``, ``channel1w`` to ``channel3e`` (the three logic
+channels from the south, each split at the column gap), ``south``,
+``readout`` or ``east``, ``n`` counts the region's clusters and ``k`` the
+repeats of a cell. The flow places the clusters on its first global
+placement, as fixed cells, by query of the placement guides:
+
+- One cluster for each 800 logic cells of a region, and at least one in
+  each, in equal slices of the region's long side where the placed cells
+  are sparsest.
+- In the control strip and the readout, which hold the register file and
+  the output logic, more clusters until every flop there has two within
+  150 um. A register's decode can take more gates than one cluster holds.
+- Along the east margin, one cluster for each 150 um of the output data
+  registers' span. Each of the 16 registers needs a gate of its own for a
+  change of the output data path, and up to six of them gather where the
+  margin ends below the derandomizer.
+- None in the keep-out, over a macro, in the column gap or the street
+  beside the keep-out, or within a gcell of the 7 gcells where global
+  routing of layout run 71 ended over its reserve.
+
+Spare flops join the trees when these are built, so that each already has
+a clock, reset and scan-enable leaf of its own. Spare cells are kept from
+timing repair and buffering. A change that uses a spare flop stitches it to
+the end of a chain by metal, and re-ties the cells it leaves unused. The
+integration notes, section 8, say how a metal-only change finds and uses the
+spares. The tables below are generated from the final layout.
+
+.. include:: spare_cells.rst
 
 
 15. Clock tree
@@ -1056,11 +1137,12 @@ listed below.
 - No grid, ring or strap over the keep-out.
 - Decoupling cells between the rails in the channels, the front-end strips,
   the control strip and around the clock root (section 14.2): 23,257
-  ``sg13g2_decap_8`` cells, 825.6 pF in layout run 69. Their capacitance,
-  35.5 fF a cell (17.9 fF for ``sg13g2_decap_4``), comes from an AC
+  ``sg13g2_decap_8`` cells, 825.6 pF, in layout run 69, and 24,638 cells,
+  874.6 pF, in layout run 74. Their capacitance, 35.5 fF a cell (17.9 fF
+  for ``sg13g2_decap_4``), comes from an AC
   simulation of the kit's cell netlist at 1.2 V and 27 °C with the kit's
   typical models (``scripts/decap_capacitance.sp``). It acts between VDD
-  and VSS, so each rail sees the same 825.6 pF.
+  and VSS, so each rail sees the same capacitance.
 
 Signals and clocks route on Metal2 to TopMetal1, and only the grid and the
 pad ring use TopMetal2. Wherever two TopMetal2 lines wider than 5 um run side
@@ -1086,5 +1168,6 @@ the TopMetal1 ring, and every via layer stays under 0.33.
 A core supply pad is rated by its core-side supply pins, since the kit gives
 no current for the cell. The VDD pad leaves on a 65 um TopMetal2 landing
 (1,040 mA) and the VSS pad on an 80 um TopMetal1 rail (1,200 mA). The
-narrowest strap from a pad, 41.6 um of TopMetal2 at the west VDD pad, takes
-665 mA. The largest pad current at 1.25 times the power is 77.4 mA.
+narrowest strap from a pad, at the west VDD pad, is 41.6 um of TopMetal2
+drawn as two stripes of 17.8 um, since the kit's extra rules want a slit in
+top metal wider than 30 um; its 35.6 um take 570 mA. The largest pad current at 1.25 times the power is 77.4 mA.

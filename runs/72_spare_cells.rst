@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. 72_spare_cells.rst : spare cells, the data-net slew limit and extra rules
+.. ===========================================================================
+
+Runs 72 to 74: spare cells, the data-net slew limit and the full rule deck
+==========================================================================
+
+Release 1.3 changes the base's layout in three ways. Clusters of spare cells
+are placed for later metal-only changes (``flow/spare_cells.tcl``), the
+flow's repair holds every data net to a slew limit of 1.0 ns at the slow
+corner (``flow/slew_limit.tcl``), and the core supply pads' straps are drawn
+as stripes, which the kit's extra DRC rules want. The RTL, constraints, pad
+ring, grid, macro placement and clock plan are release 1.2's. Runs 72a to
+72h were judged at global routing, runs 72, 73 and 74 were taken to GDS, and
+run 74 is the layout of release 1.3.
+
+1. Extra rules on release 1.2
+-----------------------------
+
+The kit's extra rules had never run on the chip. ``signoff run --only drc``
+with ``decks.extra_rules`` at the command's default ran them on release
+1.2's final GDS of both levels, each in its own output folder, at 4 cores:
+863 KLayout rules in all (main, density, wells, front and back end, and six
+parts of the maximal set).
+
+=====================  ============  ========  =============================================
+Level                  Time          Markers   Rules with markers
+=====================  ============  ========  =============================================
+base (run 71)          3,449 s       10        ``Slt.c.TM1`` 3, ``Slt.c.TM2`` 7
+ECO 1 (run E2)         3,504 s       10        the same 10
+=====================  ============  ========  =============================================
+
+The longest part of the maximal set runs on one core and took 3,240 s; the
+others took 380 to 880 s each, the main rules 534 s and the density rules
+922 s. Every marker sits where a core supply pad's strap leaves the pad for
+the supply ring (for example (917.0, 332.7) and (1250.0, 313.0) um on the
+south side): a single 60 um wide strap of TopMetal1 or TopMetal2, wider than
+the 30 um that the rule allows without a slit outside the pad. The straps
+are the design's own shapes (``flow/pad_straps.tcl``), so the fix is in the
+layout. Each strap is now drawn as two stripes of 27 um with 6 um between
+them, and no marker is inside a kit cell. The 1,034 ``Pad.fR`` markers where
+each bond pad meets its I/O cell are inside the kit's cells, and the command
+notes them and does not count them, as on every run before.
+
+2. Spare cells
+--------------
+
+The stage runs on the first global placement, before the chains and the
+scan-enable tree are built, and places each cluster as fixed cells in two
+abutting rows of 42.7 um. Its regions come from the placement guides. Run
+72 placed one cluster for each 800 logic cells and one for each 300 um of the
+east margin, 44 clusters of 1,012 cells. The first map of ECO 1 onto them
+(on run 72's placement) left 11 gates with no spare within 150 um: six of
+the output data path's OR gates, where up to six registers gather below the
+derandomizer, and five of the register file's decode gates in the control
+strip, which had four clusters over 1,500 um. Run 73's rules follow from
+that:
+
+- One cluster per 150 um of the output data registers' span on the east
+  margin (10 clusters).
+- In the control strip and the readout, more clusters until every flop
+  there has one within 150 um (4 to 14, and 9 to 19).
+- Coverage of every region at 150 um was tried at the first placement and
+  gave 112 clusters (97 at 175 um, 90 at 200 um), about 9% more cells, and
+  was not taken.
+
+ECO 1 rebuilt on run 73 and mapped onto its 69 clusters (``make
+eco-spare-map``) left two gaps, the register file's write and read address
+decodes, 173 and 278 um from their loads. Each decode is a NOR of four
+address bits beside an AND of four, which take more NOR and AND gates in one
+place than a cluster holds, and the clusters beside the address registers
+were used by the neighbouring gates. Two tries on the first placement left
+two gaps each (one cluster per 400 logic cells in the two regions, 75
+clusters; reach 110 um, 84 clusters). Run 74 asks for two clusters within
+150 um of every flop of the control strip and the readout (25 and 33
+clusters, 94 in all), and ECO 1 on it maps with no gap, the worst gate
+127 um from its loads.
+
+=============  =======  ========  ========  ========
+Region         Logic    Clusters  Clusters  Clusters
+               cells    run 72    run 73    run 74
+=============  =======  ========  ========  ========
+west           5,351    7         7         7
+north          5,517    7         7         7
+channel1w-3e   1,306-   2 each    2 each    2 each
+               1,381
+south          2,954    4         14        25
+readout        6,890    9         19        33
+east           (guide)  5         10        10
+total                   44        69        94
+=============  =======  ========  ========  ========
+
+Run 74 holds 94 clusters, 2,162 cells: 1,598 logic cells and 564 tie
+cells, 188 of them spare flops, each on a leaf of its clock, reset and
+scan-enable trees. The chains keep their 1,227 and 1,228 flops. The spares
+and the slew repair's buffers took free sites from the decoupling cells,
+which fell from 824.8 pF (run 71) to 767.7 pF on run 73, under the 800 pF
+of the plan. They now take the middle 56% of each free gap rather than half,
+and run 74 holds 24,638 of them, 874.6 pF.
+
+3. The data-net slew limit
+--------------------------
+
+The worst setup path of release 1.2 spent 3.05 ns in two gates whose
+outputs rose in 1.68 and 1.22 ns, which repair left because the path met
+timing. The specification now limits every data net to 1.0 ns at the slow
+corner (section 12), and the flow sets that limit with
+``set_max_transition`` before its slew repairs. Where the limit is set
+decides what it costs, as the runs below show. Overflow is global routing's
+last count over the pin-access reserve, in tracks.
+
+=====  ========  =========================================  ==========  ==========  ========
+Run    Clusters  Limit, set where                           Placement   Tree        Overflow
+                                                            setup       setup
+                                                            buffers     buffers
+=====  ========  =========================================  ==========  ==========  ========
+71     none      none (release 1.2)                         612         314         7
+72     44        0.7 ns, before placement's repairs         3,779       10          435
+72a    44        none                                       908         0           1
+72b    44        0.7 ns, before the tree's setup repair     908         3,654       228
+72c    44        0.7 ns, after each setup repair            908         0           144
+72d    44        1.0 ns, as run 72                          2,646       279         65
+72e    69        none                                       927         102         6
+72f    69        1.0 ns, as run 72c                         927         281         18
+72g    69        0.7 ns, as run 72c                         927         319         32
+72h    69        1.0 ns, after the tree's setup repair      927         102         21
+73     69        1.0 ns, as run 72c, striped straps         998         266         11
+=====  ========  =========================================  ==========  ==========  ========
+
+Set before a setup repair, the limit made that repair string three to
+four times its buffers (run 72: 3,779 against 612), which crowded the
+channels of the west column, and global routing ended 435 tracks over. Set
+after each setup repair, the slew repair that follows it adds about 1,000
+buffers at placement, 540 after the tree and 200 after global routing at
+1.0 ns (run 73), and about twice that at 0.7 ns. The limit of 1.0 ns was
+taken: it is a seventh of the 7.102 ns period, and it clears both gates of
+release 1.2's worst path. On run 73 the placement's slew repair found 288
+nets over, the tree's 204 and global routing's 51.
+
+The slew of every data net at the slow corner, from ``make slew-report`` on
+sign-off's parasitics of the final layout, is given below for run 71
+(``full12``) and runs 73 and 74. Nets that the functional mode's case
+analysis holds constant (the scan enable's and test mode's, which switch
+only under the 50 ns shift clock) are counted apart: 1,544, 1,593 and 1,593,
+worst 1.46, 1.58 and 1.45 ns.
+
+=================  ==========  ==========  ==========
+Slew, ns           Run 71      Run 73      Run 74
+=================  ==========  ==========  ==========
+0 to 0.25          30,131      30,986      30,906
+0.25 to 0.5        3,652       4,774       4,503
+0.5 to 0.75        1,158       1,831       1,863
+0.75 to 1.0        741         179         208
+1.0 to 1.5         532         1           0
+1.5 to 2.0         64          0           0
+2.0 to 2.5         2           0           0
+over 1.0           598         1           0
+=================  ==========  ==========  ==========
+
+The one net over 1.0 ns on run 73 (1.026 ns) is driven by a ``buf_1`` that
+the last repair added 253 um from its load. Its wire had no parasitics when
+the repair chose it. A 10% margin in that repair left the same case
+(1.033 ns, run 73a, the last repair again on run 73's routed layout). With
+``buf_1`` kept out of the last repair, the same rerun (run 73b) ended with no
+net over the limit and every timing item of sign-off passed (setup
++0.274 ns, hold +0.050 ns), and run 74 was built so.
+
+4. Global routing before and after the spares
+---------------------------------------------
+
+``make congestion`` gives 7 tracks for run 71 without spares, 1 for run 72a
+with 44 clusters and 6 for run 72e with 69, both without the slew limit, so
+the spares cost global routing nothing that the count shows beyond its
+run-to-run spread. The slew repair adds the rest: runs 73 and 74 end 11
+tracks over in 11 gcells, all with free tracks, where run 72e ended at 6.
+
+============  ======  ======  ==========  ========
+Area          Run 73  Run 74  Run 74,     Run 74,
+              gcells  gcells  horizontal  vertical
+============  ======  ======  ==========  ========
+over macros   3       7       0           7
+channels      6       1       1           0
+south strip   1       3       1           2
+west strip    1       0       0           0
+============  ======  ======  ==========  ========
+
+On run 74 the seven over the macros are single tracks of TopMetal1, the
+only vertical layer there, at gcells whose capacity is 1 or 2 between the
+supply straps. The south strip's three lie at the west column's south-west
+corner (x 705.6 to 763.2 um, y 691.2 to 705.6 um), beside run 71's gcells
+there, which the clusters keep clear of. On run 73 three were horizontal at
+the west mouths of the west column's channels (x 712.8 um, one over 22 or
+23 tracks), where the hit streams from the west strip and the slew repair's
+buffers meet. Detailed routing clears them all. The count is above run 71's
+7 tracks, and three placements of the limit were tried against it (runs
+72b, 72c and 72h, with 72d, 73 and 74 at 1.0 ns); the best with the limit,
+11 tracks, stays listed open with this cause.
+
+5. Timing
+---------
+
+Before the last repair, run 73's setup slack is +0.538 ns at the slow
+corner (run 71: +0.212 ns after it), and hold +0.015 ns, which the last
+repair mends.
