@@ -172,6 +172,12 @@ run on bad inputs too.
      - ``FAIL  spare flop scan enable ... 1 not behind a scan_en_buf_*
        leaf``; the unchanged DEF, where the last repair put a buffer
        between a leaf and a spare's SCE, passes
+   * - ``scripts/views_check.py``
+     - layout run 74's fast SPEF view with one net taken out
+     - ``FAIL  spef  func fast_1p32V_m40C unannotated drivers inside the
+       chip 1 (1769 with the ports and 1692 open outputs)``, exit 1; the
+       unchanged views pass, their 1,692 unannotated drivers being the
+       spare cells' open outputs
    * - ``scripts/eco_spare_map.py`` with ``--fail-on-gap``
      - release 1.2's ECO 1 on layout run 72's placed spares
      - 11 gaps listed, ``ECO SPARE MAP GAPS``, exit 1; with a limit of

@@ -295,9 +295,33 @@ def netlist_ports(path):
     return ports
 
 
+# Output pins that the netlist leaves open, such as the spare cells'
+def open_outputs(path, lef_outputs):
+    text = Path(path).read_text(errors="replace")
+    found = set()
+    for master, instance, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        connected = set(re.findall(r"\.(\w+)\(", body))
+        for pin in lef_outputs.get(master, ()):
+            if pin not in connected:
+                found.add(f"{instance.lstrip(chr(92))}/{pin}")
+    return found
+
+
+def cell_outputs():
+    lef = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+    outputs = {}
+    for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1\s*$", lef.read_text(), re.S | re.M):
+        outputs[name] = [pin for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", body, re.S | re.M)
+                         if re.search(r"DIRECTION OUTPUT", pin_body)]
+    if not outputs:
+        raise SystemExit(f"views_check: no cells read from {lef}")
+    return outputs
+
+
 def check_timing(args, results, views, work, runs):
     report = json.loads((Path(args.signoff) / "report.json").read_text())["figures"]
     ports = netlist_ports(views / f"{TOP}.v")
+    unloaded = open_outputs(views / f"{TOP}.v", cell_outputs())
     for mode in args.modes:
         for corner in args.corners:
             for side, tolerance in (("setup", args.setup_tolerance), ("hold", args.hold_tolerance)):
@@ -327,12 +351,18 @@ def check_timing(args, results, views, work, runs):
                 facts = parse_timing(lines, text)
                 # The extraction stops at the pad cells, so the nets between
                 # pad cells and bond pads carry no parasitics, as in sign-off.
+                # An output left open in the netlist (a spare cell's) drives
+                # no net, so it has nothing to annotate.
                 inside = (None if facts["unannotated"] is None
                           else [name for name in facts["unannotated"]
-                                if name not in ports and not name.endswith("/pad")])
+                                if name not in ports and not name.endswith("/pad")
+                                and name.replace(chr(92), "") not in unloaded])
+                open_count = (0 if facts["unannotated"] is None
+                              else sum(name.replace(chr(92), "") in unloaded for name in facts["unannotated"]))
                 results.add("spef", f"{mode} {corner} unannotated drivers inside the chip",
                             "not read" if inside is None else
-                            f"{len(inside)} ({len(facts['unannotated'])} with the ports)", "0",
+                            f"{len(inside)} ({len(facts['unannotated'])} with the ports and "
+                            f"{open_count} open outputs)", "0",
                             inside == [])
                 results.add("sdc", f"{mode} {corner} warnings and errors on reading", facts["warnings"],
                             "0", facts["warnings"] == 0)
