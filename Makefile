@@ -18,7 +18,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 .PHONY: test model-test bench layout layout-check early check-floorplan \
         placed-timing picture gds fill fill-timing clock-report congestion decap-capacitance \
         pinout pinout-check check-floorplan-routed ir-report current-density signoff clean \
-        eco1-gds eco-bench eco-picture slew-report spare-table eco-spare-map
+        eco1-gds eco-bench eco-picture slew-report spare-table eco-spare-map spare-picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -196,6 +196,11 @@ current-density:
 	$(PYTHON) scripts/current_density.py $(SIGNOFF_OUT) $(FINAL_LAYOUT)/6_final.def \
 	  > $(IR_REPORT_DIR)/current_density.txt 2>&1; status=$$?; \
 	  cat $(IR_REPORT_DIR)/current_density.txt; test $$status -eq 0
+
+# The spare clusters over the floorplan, for the specification and README
+spare-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_LAYOUT)/6_final.def LAYOUT_PNG=doc/images/spare_cells.png \
+	  openroad -no_splash -gui scripts/spare_picture.tcl
 
 # The committed table of the spare clusters, generated from the final DEF
 spare-table:
