@@ -196,9 +196,57 @@ buffers meet. Detailed routing clears them all. The count is above run 71's
 72b, 72c and 72h, with 72d, 73 and 74 at 1.0 ns); the best with the limit,
 11 tracks, stays listed open with this cause.
 
-5. Timing
----------
+5. Sign-off of runs 73 and 74
+-----------------------------
 
-Before the last repair, run 73's setup slack is +0.538 ns at the slow
-corner (run 71: +0.212 ns after it), and hold +0.015 ns, which the last
-repair mends.
+Run 73 was signed off whole in the working tree (``full13a``), and run 74,
+built by ``make gds`` in a clean clone of commit 067932d, with the
+configuration of commit f96b2d0 (``full13b``). Both end in SIGNOFF FAIL with
+28 checks passed: the mutant item is open as before (25 of 30), and
+``record`` fails because cell area and wire length moved more than 2% from
+release 1.2's recorded figures, which the release run's ``--record``
+replaces. DRC ran the main, density and extra rules with no marker (3,953 s
+and 4,112 s at 8 cores), so the striped straps cleared ``Slt.c``. LVS, the
+structure check with no ``[[allow]]`` entry for the spares, the equivalence
+and rtl checks with the 188 spare flops, and the electrical check with tie
+nets of at most 8 pins all passed.
+
+=========================================  ==========  ==========  ==========
+Figure                                     Run 71      Run 73      Run 74
+=========================================  ==========  ==========  ==========
+Setup, register to register, slow          +0.212      +0.538      +0.321
+Setup, output port, slow                   +0.333      +0.241      +0.098
+Hold, every mode and corner                +0.050      +0.050      +0.047
+Setup and hold with the fill               +0.161,     not run     +0.249,
+                                           +0.027                  +0.031
+Power, mW                                  250.7       253.0       253.0
+IR drop, VDD and VSS                       0.67%,      0.70%       0.62%,
+                                           0.69%       (worst)     0.70%
+Clock skew, ``clk`` slow, ns               0.288       0.383       0.367
+Cell area, um2                             952,820     990,889     996,735
+=========================================  ==========  ==========  ==========
+
+Register-to-register setup gained 0.11 ns on run 74. The gates of release
+1.2's worst path, whose outputs rose in 1.68 and 1.22 ns, are held under
+1.0 ns now, and the worst path is an engine's read-to-write path at
++0.321 ns. The clock pads' delay chains were therefore left where they are.
+The output port is thinner: ``u_readout.data[5]`` reaches its pad through
+four hold cells of 1.47 ns in all, which the flow's repair added against
+``dout_clk``, while sign-off gives the port 0.99 ns of hold slack at the
+fast corner. The flow repairs hold with both corners in one session, where
+a forwarded clock's latency mixes them, so it sees a hold miss that
+sign-off, one corner at a time, does not. Taking
+the surplus cells out in the last repair is the next fix; it is listed open.
+
+Every project check passed on run 74: the clock report with the 188 spare
+flops among the ``clk`` sinks in every mode, the floorplan check on the
+placed and routed DEF, the X, MBIST and scan shift simulations on the
+placed and final netlists, the slack with the fill, the views read-back
+(after the fix for the spares' open outputs, 117 items passed and the 4
+``spi_cs_n`` model items open as before, up to 22.4 ps), the pinout check,
+the IR report, the current density check (worst ratio 0.53 on VDD's
+TopMetal1, 0.57 on VSS's Metal1) and the slew report. On run 73 the
+floorplan check first failed a spare flop whose scan enable sits behind a
+buffer that the last repair put on its leaf; the check now follows plain
+buffers up to the tree.
+

@@ -89,6 +89,20 @@ Run  Stage reached               WNS (ns)     TNS (ns)     Hold (ns)   Overflow 
 71   GDS, clean checkout         +0.212       0.0          +0.050      7         0      2,204,282
 E1   ECO 1 on run 69             +0.235       0.0          +0.050      n/a       0      2,205,603
 E2   ECO 1 on run 71             +0.212       0.0          +0.050      n/a       0      2,204,785
+72   GDS, 44 spare clusters      not timed    not timed    not timed   435       0      not kept
+72a  global route, 44 clusters   n/a          n/a          n/a         1         n/a    n/a
+72b  global route                n/a          n/a          n/a         228       n/a    n/a
+72c  global route                n/a          n/a          n/a         144       n/a    n/a
+72d  global route                n/a          n/a          n/a         65        n/a    n/a
+72e  global route, 69 clusters   n/a          n/a          n/a         6         n/a    n/a
+72f  global route                n/a          n/a          n/a         18        n/a    n/a
+72g  global route                n/a          n/a          n/a         32        n/a    n/a
+72h  global route                n/a          n/a          n/a         21        n/a    n/a
+73   GDS, 69 spare clusters      +0.241       0.0          +0.050      11        0      2,242,355
+73a  last repair again on 73     not timed    not timed    not timed   n/a       0      not kept
+73b  last repair again on 73     +0.274       0.0          +0.050      n/a       0      not kept
+74   GDS, 94 spare clusters      +0.098       0.0          +0.047      11        0      2,248,201
+E3   ECO 1 on run 74             +0.221       0.0          +0.047      n/a       0      2,248,762
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -146,6 +160,18 @@ with the figures of their sign-off runs ``eco1-a`` and ``eco1-b`` (record
 "ECO 1: line test and revision 2 on the routed layout"); the stage routes
 only the touched nets, so global routing's overflow does not apply.
 
+Runs 72 to 74 add the spare clusters and the data-net slew limit (record
+"Runs 72 to 74: spare cells, the data-net slew limit and the full rule
+deck"). Runs 72a to 72h were taken to global routing alone, in scratch
+copies, to place the limit in the flow. Run 72 was taken to GDS and not
+signed off. Run 73 is ``make gds`` in the working tree with the whole
+sign-off ``full13a``; runs 73a and 73b ran its last repair again, 73b
+timed by ``signoff run --only timing``. Run 74 is ``make gds`` in a clean
+clone of commit 067932d with the whole sign-off ``full13b``, and run E3 is
+ECO 1's stage on it with ``eco1-c``; their WNS is the output port's, the
+worst of all groups. Run 74 is the base of release 1.3, which has not had
+its release run yet.
+
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
 
@@ -173,7 +199,9 @@ against the core of 3.928 mm2.
 * ``70_clock_trees.rst``: runs 70 and 71, the skew of every clock tree at
   its active edges and the SPI tree's falling-edge branch.
 * ``eco1_line_test.rst``: runs E1 and E2, ECO 1's line test and revision
-  on the routed layout.
+  on the routed layout, and run E3 on layout run 74.
+* ``72_spare_cells.rst``: runs 72 to 74, the spare cells, the data-net slew
+  limit, the kit's extra DRC rules and the supply straps.
 * ``fill_margin.rst``: the metal fill's effect on slack.
 * ``views.rst``: the hand-off views and their read-back.
 * ``signoff.rst``: the whole sign-off runs.

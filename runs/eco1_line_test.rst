@@ -221,8 +221,59 @@ clock report, which failed at ``spi_sclk`` as on run 69 itself. The
 release then moved to layout run 71, and E2 is E1 repeated on it, with 3
 more fillers removed and 5 more nets rerouted.
 
-8. Not checked
---------------
+8. Run E3 on layout run 74
+--------------------------
+
+Release 1.3 rebuilds ECO 1 on the new base, layout run 74 with its 94 spare
+clusters, by the unchanged stage, as run E3 with the whole sign-off
+``eco1-c``. The stage added 44 logic cells (E2: 40), since the last repair's
+buffers on the new nets were eight rather than four, and removed 81 plain
+fillers. It took the wires off 47 start nets and changed 85 in all. The
+sign-off command counts 130 nets rerouted against the goal of 150 (E2: 105)
+and 44 cells added against 70, and its frozen check passed with the two
+flops' clock leaves as the only changes. ``u_regs.line_test`` again ends
+chain 2, now 1,409 um from the chain's last flop, and
+``u_readout.idle_phase`` ends chain 5, 362 um away.
+
+``eco1-c`` ends in SIGNOFF FAIL with 29 checks passed, equivalence with the
+patched RTL's synthesis, the rtl check and DRC with the extra rules among
+them. The mutant item is open as at the base, and ``record`` fails because
+cell area and wire length moved more than 2% from release 1.2's recorded
+ECO figures. Setup is +0.221 ns at the output port and +0.321 ns between
+registers, and hold +0.047 ns. The new paths read at least +1.000 ns of
+setup and +0.202 ns of hold on the stage's own extraction.
+
+9. ECO 1 on the spares of layout run 74
+---------------------------------------
+
+A metal-only change would build ECO 1 from the base's spare cells rather
+than from new cells. ``make eco-spare-map`` maps each of E3's new cells onto
+named spares of run 74 by function and place, and fails on a gate with no
+spare within 150 um of its loads. ``eco1_spare_map.rst`` beside this record
+is its output for run E3. All 34 gates, both flops and the 8 repair buffers
+find spares: 62 cells of 16 clusters, the worst gate, the read address
+decode's NOR of four bits built from two ``nor2_1`` and an ``and2_1``,
+127 um from its load. Gates that the clusters lack are built from two or
+three of their cells: ``nor4_1`` as above, ``and4_1`` from a ``nor2_1`` and
+two ``nand2_1``, ``a21o_1`` from an ``a21oi_1`` and an ``inv_2``, and five of
+the 16 output ORs from a ``nor2_1`` and an ``inv_2`` or from the
+``mux2_1`` with the tie-high cell.
+
+The two flops take spare flops that already hang on leaves of the clock,
+reset and scan-enable trees: ``line_test`` takes
+``spare_south_20_sdfrbpq_1_1`` in the control strip and would end chain 2,
+and ``idle_phase`` takes ``spare_readout_10_sdfrbpq_1_0`` and would end
+chain 5. Each needs only its ``D`` and ``SCD`` rewired and the chain's scan
+output moved to its ``Q``.
+
+The first map, on run 73's 69 clusters, left the write and read address
+decodes 173 and 278 um from their loads, where the register file needs more
+NOR and AND gates in one place than one cluster holds; run 74 covers every
+flop of the control strip and readout with two clusters (record "Runs 72 to
+74: spare cells, the data-net slew limit and the full rule deck").
+
+10. Not checked
+---------------
 
 * The project's own equivalence job (``make equiv-place``) is run on the
   base's placed netlist only. Run by hand on the ECO's final netlist

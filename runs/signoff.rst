@@ -469,3 +469,41 @@ cells added, 105 nets rerouted, power 250.72 mW, the same static drop, DRC
 and LVS clean. Its project checks all passed. Both levels wrote their
 figures to ``runs/signoff.csv`` (19 for each level),
 and the make ended with exit 0 after 90 minutes on 8 threads.
+
+10. Toward release 1.3: the spare cells' base with the extra rules
+------------------------------------------------------------------
+
+Three whole sign-off runs were made on the layouts with spare cells, each
+with the kit's extra DRC rules, one at a time and without ``--record``:
+``full13a`` on layout run 73 in the working tree, ``full13b`` on layout run
+74 in a clean clone of commit 067932d (configuration of commit f96b2d0),
+and ``eco1-c`` on ECO 1's run E3 on run 74. The table gives their verdicts.
+
+==========  ======  =======  ========================================  ========
+Run         Passed  Open     Failed                                    DRC time
+==========  ======  =======  ========================================  ========
+full13a     28      mutants  record (cell area, wire length)           3,953 s
+full13b     28      mutants  record (cell area, wire length)           4,112 s
+eco1-c      29      mutants  record (cell area, wire length)           4,698 s
+==========  ======  =======  ========================================  ========
+
+The ``record`` check holds each figure to the one last recorded in
+``runs/signoff.csv``, which is release 1.2's. Cell area grew 4.0% (run 73)
+and 4.6% (run 74) with the spare cells and the slew repair's buffers, and
+wire length 6.1% and 4.4%, beyond its 2%. The release run's ``--record``
+writes the new figures; until it runs, the failure stands and says only
+that the layout has changed. The sign-off lines of ``full13b``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4112 s
+    PASS  lvs          24 of 24 items passed, 1785 s
+    FAIL  record       19 of 21 items passed, 0 s
+            fail cell_area_um2: 9.9674e+05, recorded as 9.5282e+05 (within 1.91e+04)
+            fail wire_length_um: 4.2316e+06, recorded as 4.0536e+06 (within 8.11e+04)
+    figures: ... power_mw=252.97 period_ns=7.102 setup_slack_ns=0.097995 hold_slack_ns=0.047054 ...
+    SIGNOFF FAIL rishikesh_sync (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The release 1.2 runs of the extra rules alone, on that release's final GDS,
+are in the record "Runs 72 to 74: spare cells, the data-net slew limit and
+the full rule deck", section 1.
