@@ -961,9 +961,14 @@ the west strip's routes and a global route without overflow" give the
 steps. Layout run 71 of release 1.2, with the same placement and a changed
 SPI clock branch, ends global routing with 7 tracks over the pin-access
 reserve in 7 gcells, all with free tracks, which detailed routing clears
-(record "Run 70: skew of every clock tree at its active edges"). The
-routed core utilization of layout run 69 is 56.0% without the decap and
-filler cells, and 55.9% in layout run 71.
+(record "Run 70: skew of every clock tree at its active edges"). Layout
+run 74, with the spare cells and the data-net slew limit, ends it with 11
+tracks over in 11 gcells, all with free tracks; the spares alone left 1 to 6
+and the slew repair's buffers the rest (record "Runs 72 to 74: spare cells,
+the data-net slew limit and the full rule deck"). The routed core
+utilization of layout run 69 is 56.0% without the decap and filler cells,
+and 55.9% in layout run 71. The sign-off command's own figure, which
+counts differently, is 56.1% for layout run 71 and 57.2% for layout run 74.
 
 14.3 Pad order
 --------------
