@@ -163,6 +163,9 @@ export ECO_LIMIT_MARGIN     = 5
 export ECO_SETUP_MARGIN     = 0.1
 export ECO_HOLD_MARGIN      = 0.03
 export ECO_SCAN_HOLD_MARGIN = 0.05
+# Hold kept on each readout port when the last repair takes hold cells off
+# its path to centre the word in its window (flow/readout_window.tcl).
+export ECO_READOUT_HOLD_FLOOR = 0.3
 
 # Finishing. The fillers after routing are plain, since the kit's decap
 # cells break M1.b there, and the kit's seal ring is drawn before the GDS

@@ -33,6 +33,10 @@ read_spef -corner fast $::env(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# The readout ports' two views, taken before anything changes
+source [file join [file dirname [file normalize [info script]]] readout_window.tcl]
+set readout_offsets [readout_view_offsets $timing]
+
 # Only the plain fillers go. remove_fillers would take the decap cells too,
 # which count as fillers in the kit's LEF.
 set fillers [regexp -all -inline {\S+} $::env(FILL_CELLS)]
@@ -67,6 +71,12 @@ foreach inst $enable_tree {
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Readout window
+# ----------------------------------------------------------------------------
+
+readout_window_balance $block $readout_offsets $::env(ECO_READOUT_HOLD_FLOOR)
 
 # ----------------------------------------------------------------------------
 # Scan inputs short of hold in shift
