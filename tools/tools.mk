@@ -96,6 +96,33 @@ layout-eco:
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
+# The readout ports timed in one and in two corners, on the base's final
+# database with sign-off's parasitics and on the tree's with global
+# routing's estimates, and in the last repair's view (the slow corner's
+# wires with the fill as grounded shapes); record "Runs 72 to 74: spare
+# cells, the data-net slew limit and the full rule deck", section 6. Needs
+# make gds first.
+PROBE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/pre_eco/parasitics
+PROBE_FILL    ?= $(PROJECT_ROOT)/build/fill_timing/pre_eco
+PROBE_LOG     := $(PROJECT_ROOT)/build/checks/readout_probe.log
+PROBE_RUN      = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_SDC=$(FLOW_SDC) \
+  $(LAYOUT_TOOL) -no_splash -threads 4 -exit $(PROJECT_ROOT)/scripts/readout_probe.tcl
+
+.PHONY: readout-probe
+readout-probe:
+	mkdir -p $(dir $(PROBE_LOG))
+	( set -e; \
+	  for corners in "slow fast" fast; do \
+	    PROBE_CORNERS="$$corners" PROBE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	      PROBE_SPEF_slow=$(PROBE_SIGNOFF)/slow_1p08V_125C.spef \
+	      PROBE_SPEF_fast=$(PROBE_SIGNOFF)/fast_1p32V_m40C.spef $(PROBE_RUN); \
+	    PROBE_CORNERS="$$corners" PROBE_ODB=$(FLOW_RESULTS)/4_cts.odb $(PROBE_RUN); \
+	  done; \
+	  PROBE_CORNERS="slow fast" PROBE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    PROBE_SPEF_slow=$(PROBE_FILL)/fill_slow_1p08V_125C.spef \
+	    PROBE_SPEF_fast=$(PROBE_SIGNOFF)/fast_1p32V_m40C.spef $(PROBE_RUN) \
+	) > $(PROBE_LOG) 2>&1; status=$$?; grep "^PROBE" $(PROBE_LOG); test $$status -eq 0
+
 layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-floorplan
