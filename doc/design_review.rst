@@ -15,7 +15,7 @@ the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
 from reading the RTL against the specification, from the testbench and from
 the placed layout; each was fixed in the RTL. Findings L7 to L15 come from
 the routed layout and its sign-off runs, and were fixed in the flow or are
-listed as open; L16 to L18 from the layout of release 1.3. Findings E1 to E4 come from the review of the plan of ECO 1
+listed as open; L16 to L19 from the layout of release 1.3. Findings E1 to E4 come from the review of the plan of ECO 1
 (the line test and revision 2), made before its work started, and each is
 covered by the ECO's own tests and runs. Findings S1 to S5 come from the
 review of the plan of release 1.3 (spare cells and the full rule deck), and
@@ -374,6 +374,19 @@ covers it.
      - The decoupling cells take 56% of each free gap rather than half:
        874.6 pF on layout run 74.
      - layout runs 73 and 74
+   * - L19
+     - The last repair's hold repair pads endpoints whose hold it judges
+       narrow, and put a delay cell or buffer on every readout path but
+       one: ``dout[5]``'s setup fell to +0.098 ns at sign-off with +1.07 ns
+       of hold (layout run 74), where the repairs before it had left every
+       word with at least +0.42 ns of setup and +0.54 ns of hold.
+     - risks a target
+     - After its hold repair, the last repair takes out or shortens the
+       delay cells of each readout path while that raises the smaller of
+       the port's two slacks, judged by the worse of its own and
+       sign-off's view (``flow/readout_window.tcl``): +0.430 ns of setup
+       and +0.644 ns of hold at worst on run 74w.
+     - layout run 74w, ``make readout-probe``
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so

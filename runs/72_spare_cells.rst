@@ -231,12 +231,9 @@ Register-to-register setup gained 0.11 ns on run 74. The gates of release
 1.0 ns now, and the worst path is an engine's read-to-write path at
 +0.321 ns. The clock pads' delay chains were therefore left where they are.
 The output port is thinner: ``u_readout.data[5]`` reaches its pad through
-four hold cells of 1.47 ns in all, which the flow's repair added against
-``dout_clk``, while sign-off gives the port 0.99 ns of hold slack at the
-fast corner. The flow repairs hold with both corners in one session, where
-a forwarded clock's latency mixes them, so it sees a hold miss that
-sign-off, one corner at a time, does not. Taking
-the surplus cells out in the last repair is the next fix; it is listed open.
+four hold cells of 1.47 ns in all, while sign-off gives the port 0.99 ns
+of hold slack at the fast corner. Section 6 finds where the cells came from
+and takes the surplus out in the last repair.
 
 Every project check passed on run 74: the clock report with the 188 spare
 flops among the ``clk`` sinks in every mode, the floorplan check on the
@@ -250,3 +247,95 @@ floorplan check first failed a spare flop whose scan enable sits behind a
 buffer that the last repair put on its leaf; the check now follows plain
 buffers up to the tree.
 
+
+6. The readout window in the last repair
+----------------------------------------
+
+Each readout word and ``dout_frame`` must reach its pad within 1.5 ns of
+``dout_clk``'s edge on either side (specification, section 12), so the
+port's setup and hold slacks share one window of about 1.2 ns at the slow
+corner after the pad's rise and fall and the derates. The table gives the
+worst slack over the three corners of ``func`` at each port, in ns, from
+sign-off's timing: run 74 before its last repair (the ``make gds`` step's
+own timing run), run 74 as built (``full13b``) and run 74w, the last repair
+again on run 74's routed base with the step below, in a scratch copy, timed
+by ``signoff run --only timing``.
+
+==============  ===============  ===============  ===============
+Port            Run 74 before    Run 74           Run 74w
+                last repair
+                setup / hold     setup / hold     setup / hold
+==============  ===============  ===============  ===============
+``dout[0]``     +0.605 / +0.607  +0.227 / +0.953  +0.535 / +0.675
+``dout[1]``     +0.740 / +0.563  +0.338 / +0.930  +0.642 / +0.659
+``dout[2]``     +0.552 / +0.585  +0.236 / +0.898  +0.439 / +0.690
+``dout[3]``     +0.682 / +0.621  +0.293 / +0.977  +0.601 / +0.703
+``dout[4]``     +0.590 / +0.716  +0.282 / +0.992  +0.589 / +0.720
+``dout[5]``     +0.579 / +0.715  +0.098 / +1.071  +0.482 / +0.790
+``dout[6]``     +0.591 / +0.713  +0.285 / +0.987  +0.592 / +0.714
+``dout[7]``     +0.594 / +0.710  +0.286 / +0.986  +0.593 / +0.713
+``dout[8]``     +0.562 / +0.572  +0.161 / +0.973  +0.471 / +0.698
+``dout[9]``     +0.596 / +0.538  +0.191 / +0.939  +0.499 / +0.660
+``dout[10]``    +0.499 / +0.711  +0.499 / +0.711  +0.505 / +0.708
+``dout[11]``    +0.438 / +0.746  +0.231 / +0.958  +0.444 / +0.742
+``dout[12]``    +0.425 / +0.793  +0.221 / +1.002  +0.550 / +0.706
+``dout[13]``    +0.657 / +0.612  +0.280 / +1.000  +0.582 / +0.730
+``dout[14]``    +0.662 / +0.605  +0.268 / +0.966  +0.577 / +0.691
+``dout[15]``    +0.420 / +0.781  +0.246 / +0.925  +0.552 / +0.644
+``dout_frame``  +0.562 / +0.625  +0.192 / +0.912  +0.430 / +0.720
+worst           +0.420 / +0.538  +0.098 / +0.711  +0.430 / +0.644
+==============  ===============  ===============  ===============
+
+The repairs up to routing left the words centred in their window. The last
+repair then took 0.2 to 0.5 ns of setup from every port but ``dout[10]``:
+its hold repair found no endpoint under its margin, but it pads endpoints
+whose hold it judges narrow, and on run 74 it put a delay cell or a buffer
+on every readout path but ``dout[10]``'s (its cells there are numbered
+``hold22670`` to ``hold22699``), where its own view gave hold +0.28 to
++0.50 ns. Two more delay cells of ``dout[5]``'s four
+(``hold22110``, ``hold22111``) came from global routing's repair, whose
+setup repair first took 138 buffers out, the output ports' among them, so
+that its hold repair began at -0.45 ns on ``dout[11]`` and put them back.
+
+The last repair's view differs from sign-off's. It times setup on the slow
+corner's wires with the fill as grounded shapes, and there the fill loads
+the forwarded clock's inverters more than the data's cells: on run 74's
+base, ``dout[5]`` reads +0.832 ns of setup and +0.425 ns of hold there
+against +0.586 and +0.716 on sign-off's wires, and ``dout[11]`` +0.678 and
++0.457 against +0.437 and +0.746 (``make readout-probe``). Setup with the
+grounded fill is therefore no lower bound at these ports; both views bound
+the floating fill for each net, so each port is judged by the worse of the
+two, though not for a mix of the two on its launch and capture.
+
+The tool notes say that with both corners loaded in one session a divided
+clock takes the slow corner's latency up to its divider at the fast one
+too, so that the flow repairs hold misses that sign-off does not see. The
+probe timed ``dout[5]`` and ``dout[11]`` with one and with both corners
+loaded. On run 74's final database with sign-off's parasitics the fast
+corner's slacks agree to the picosecond (hold +0.982 and +1.007 ns in
+both), and on its tree database with global routing's estimates they
+differ by 8 to 17 ps (hold +1.130 and +1.226 ns with both corners, +1.147
+and +1.234 ns with the fast corner alone). The mixing of corners is thus
+not the cause here. The same estimates give ``dout[5]`` -0.168 ns of setup
+and ``dout[11]`` -0.247 ns at the slow corner after the tree, against
++0.586 and +0.437 ns at sign-off, which is why the repairs before routing
+trade the output ports' buffers back and forth.
+
+``flow/readout_window.tcl`` now runs in the last repair after its hold
+repair. Before anything changes it takes, for each readout port, how far
+sign-off's slacks (from the timing run that the repair reads) lie below
+the repair's own, and counts that against the repair's figures from then
+on. For each port it then times every change to a delay cell on the port's
+setup path, taking it out or swapping it for a faster delay cell, undoes
+each, and keeps the one that raises the smaller of the two slacks most,
+while hold stays above ``ECO_READOUT_HOLD_FLOOR`` (0.3 ns); it repeats
+until no change gains 5 ps. Plain buffers stay, since one may drive the
+long wire to the pad; removing one on ``dout[13]`` in a first version lost
+0.16 ns of setup. On run 74w it changed 16 cells: 12 ``dlygate4sd3_1`` became
+``dlygate4sd2_1`` and 4 cells of the last repair's padding went. In the
+worse of the two views every port then holds at least +0.430 ns of setup
+and +0.392 ns of hold, and on sign-off's wires alone the table's last
+column. Register-to-register setup (+0.321 ns) and the worst hold
+(+0.047 ns, shift) are unchanged, and with the fill as grounded shapes
+(``make fill-timing`` on run 74w) the smallest slacks are +0.249 ns of
+setup and +0.031 ns of hold, as on run 74.

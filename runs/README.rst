@@ -103,6 +103,7 @@ E2   ECO 1 on run 71             +0.212       0.0          +0.050      n/a      
 73b  last repair again on 73     +0.274       0.0          +0.050      n/a       0      not kept
 74   GDS, 94 spare clusters      +0.098       0.0          +0.047      11        0      2,248,201
 E3   ECO 1 on run 74             +0.221       0.0          +0.047      n/a       0      2,248,762
+74w  last repair again on 74     +0.321       0.0          +0.047      n/a       0      not kept
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -169,8 +170,11 @@ sign-off ``full13a``; runs 73a and 73b ran its last repair again, 73b
 timed by ``signoff run --only timing``. Run 74 is ``make gds`` in a clean
 clone of commit 067932d with the whole sign-off ``full13b``, and run E3 is
 ECO 1's stage on it with ``eco1-c``; their WNS is the output port's, the
-worst of all groups. Run 74 is the base of release 1.3, which has not had
-its release run yet.
+worst of all groups. Run 74w ran the last repair again on run 74's routed
+base, in a scratch copy, with the step that centres the readout words in
+their window, and was timed by ``signoff run --only timing``; its WNS is
+register to register, the output port's worst is +0.430 ns (record, section
+6).
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
