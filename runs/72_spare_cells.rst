@@ -338,4 +338,8 @@ and +0.392 ns of hold, and on sign-off's wires alone the table's last
 column. Register-to-register setup (+0.321 ns) and the worst hold
 (+0.047 ns, shift) are unchanged, and with the fill as grounded shapes
 (``make fill-timing`` on run 74w) the smallest slacks are +0.249 ns of
-setup and +0.031 ns of hold, as on run 74.
+setup and +0.031 ns of hold, as on run 74. ECO 1's unchanged stage on run
+74w, timed by ``signoff run --only timing,frozen,goals``, passed the slack
+and frozen checks with 44 cells added and 133 nets rerouted (130 on run
+E3, at most 150), setup +0.321 ns, +0.546 ns at the output port, and hold
++0.047 ns; its goals could not be judged in a run without the bench.
