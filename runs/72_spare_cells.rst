@@ -194,7 +194,12 @@ the west mouths of the west column's channels (x 712.8 um, one over 22 or
 buffers meet. Detailed routing clears them all. The count is above run 71's
 7 tracks, and three placements of the limit were tried against it (runs
 72b, 72c and 72h, with 72d, 73 and 74 at 1.0 ns); the best with the limit,
-11 tracks, stays listed open with this cause.
+11 tracks, stays listed open with this cause. One more variant (run 74x,
+taken to global routing in a scratch copy of commit 6b4ddf2) kept no
+pin-access reserve on TopMetal1 over the macros, on the reading that the
+reserve rounds a gcell's two tracks down to one there. It ended 46 tracks
+over, 36 of them at gcells over the macros that still had a capacity of
+one, so that reading was wrong and the variant was not taken.
 
 5. Sign-off of runs 73 and 74
 -----------------------------
