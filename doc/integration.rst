@@ -14,11 +14,11 @@ The die is 2,723 um square with 94 pads, and every pad's place is given in
 the Rishikesh-SYNC pinout. The ports and registers are given in the
 Rishikesh-SYNC interface.
 
-The layout figures below come from the final layout of release 1.2,
-layout run 71, and its whole sign-off run ``full12``, which ended in
+The layout figures below come from the final layout of release 1.3,
+layout run 75, and its whole sign-off run ``full13``, which ended in
 SIGNOFF OPEN with 28 checks passed and one item open (section 10). Layout
-run 71 was built by ``make signoff`` from a clean checkout of commit
-4d2ae9f, which also built and signed off ECO 1 (section 8).
+run 75 was built by ``make signoff`` from a clean checkout of commit
+f09c4ef, which also built and signed off ECO 1 (section 8).
 
 
 1. Supplies and power-up
@@ -87,25 +87,25 @@ runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
 corner. The tree compensates for this at the falling-edge samplers (the
 Rishikesh-SYNC specification, section 11.3), so the board need not.
 
-The clock trees' figures on layout run 71 (``make clock-report``) are
+The clock trees' figures on layout run 75 (``make clock-report``) are
 given below, against limits of 3.5 ns of insertion and 0.6 ns of skew. Each
 is measured from the clock's pad pin to every sink at its active edge, over
-9,783 sinks of ``clk`` (9,882 in ``shift``, with the SPI registers) and 99
-of ``spi_sclk``. Which pin and edge each sink is taken at is given in the
-Rishikesh-SYNC specification, section 11.3. The sign-off command's own
-``clock_skew_ns`` reads 0.744 ns, because it takes the scan lockup latches
-where they open.
+9,971 sinks of ``clk`` (10,070 in ``shift``, with the SPI registers), the
+188 spare flops among them, and 99 of ``spi_sclk``. Which pin and edge each
+sink is taken at is given in the Rishikesh-SYNC specification, section
+11.3. The sign-off command's own ``clock_skew_ns`` reads 0.723 ns, because
+it takes the scan lockup latches where they open.
 
 ==========================  ==============  ==============  ==============
 Figure                      Slow corner     Typical         Fast corner
 ==========================  ==============  ==============  ==============
-``clk`` insertion delay     2.600 ns        1.640 ns        1.130 ns
-``clk`` skew, every mode    0.288 ns        0.202 ns        0.165 ns
-``spi_sclk`` skew           0.388 ns        0.239 ns        0.146 ns
+``clk`` insertion delay     2.700 ns        1.717 ns        1.144 ns
+``clk`` skew, every mode    0.393 ns        0.284 ns        0.184 ns
+``spi_sclk`` skew           0.421 ns        0.262 ns        0.155 ns
 ==========================  ==============  ==============  ==============
 
-The output registers are within 0.005 ns of each other at the slow corner
-(layout run 69, measured with the report of that release). On layout run
+The 17 output registers are within 0.043 ns of their mean clock arrival at
+the slow corner (sign-off run ``full13``). On layout run
 31 the hit inputs reached their first sampler
 stages 4.57 to 5.03 ns after their pads at the slow corner, a spread of
 0.46 ns over the 96 stages, which adds to the error of each slot boundary.
@@ -122,21 +122,21 @@ with matched lengths, since board skew reduces the 5.60 ns of setup and hold at 
 window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
 Rishikesh-SYNC interface, section 4.2.
 
-The table below gives what sign-off run ``full12`` left of each output
+The table below gives what sign-off run ``full13`` left of each output
 budget at 10 pF. The late margin is the setup slack against the budget, and the
 early margin the hold slack.
 
 ================================================  ==============  ==============
 Budget                                            Slow corner     Fast corner
 ================================================  ==============  ==============
-``dout``, ``dout_frame``, late against +1.5 ns    +0.333 ns       +0.827 ns
-``dout``, ``dout_frame``, early against -1.5 ns   +0.609 ns       +0.931 ns
-``spi_miso``, 10 ns to the pad                    +2.590 ns       +6.771 ns
+``dout``, ``dout_frame``, late against +1.5 ns    +0.430 ns       +0.863 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.644 ns       +0.953 ns
+``spi_miso``, 10 ns to the pad                    +2.510 ns       +6.738 ns
 ================================================  ==============  ==============
 
 A load above 10 pF is not covered by sign-off. The pads' delay tables reach
 15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
-that line, and at the slow corner 0.33 ns of extra delay already leaves the
+that line, and at the slow corner 0.43 ns of extra delay already leaves the
 window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
 so it cannot share a line with another SPI slave.
 
@@ -147,19 +147,19 @@ so it cannot share a line with another SPI slave.
 The SPI format and its pin timing are given in the Rishikesh-SYNC
 interface, section 5. The budgets count from the ``spi_sclk`` edge at its
 pad, where the master sees it. The table below gives the margins that
-sign-off run ``full12`` left on the SPI pins at the slow corner, where each
+sign-off run ``full13`` left on the SPI pins at the slow corner, where each
 is smallest.
 
 ============================================  ====================
 Path                                          Margin
 ============================================  ====================
-``spi_miso`` to its pad, 10 ns budget         +2.590 ns (setup)
-``spi_cs_n`` rise to the ``spi_miso`` flop    +3.95 ns (recovery)
-``spi_mosi`` to the SPI flops                 +49.5 ns (setup)
+``spi_miso`` to its pad, 10 ns budget         +2.510 ns (setup)
+``spi_cs_n`` rise to the ``spi_miso`` flop    +3.16 ns (recovery)
+``spi_mosi`` to the SPI flops                 +49.7 ns (setup)
 ============================================  ====================
 
 The spread of the ``spi_sclk`` tree over its 99 sinks, each at its active
-edge, is 0.388 ns at the slow corner on layout run 71 (section 2). On
+edge, is 0.421 ns at the slow corner on layout run 75 (section 2). On
 release 1.1 it was 0.735 ns, because ``u_spi.miso_bit``, which shifts out on
 the falling edge, came last behind the pad's slower falling edge; its
 branch now starts at the tree's root.
@@ -230,31 +230,31 @@ sampled at the next one. The clock tree reaches the flops 2.3 to 2.8 ns
 after the pad at the slow corner, so every input that a flop samples in test
 mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
 pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
-``fc_cal`` and ``spi_mosi`` (layout runs 46, 69 and 71). ``rst_n`` has none, because it
+``fc_cal`` and ``spi_mosi`` (layout runs 46, 69, 71 and 75). ``rst_n`` has none, because it
 is held high.
 
 The table below gives the hold margin that the chains leave at the window's
-0 ns edge, from the shift mode of sign-off run ``full12``.
+0 ns edge, from the shift mode of sign-off run ``full13``.
 
 ======================  ==============  ==============
 Input                   Slow corner     Fast corner
 ======================  ==============  ==============
-Hit inputs, worst       +0.240 ns       +0.063 ns
-``fc_bcr``              +1.112 ns       +0.439 ns
-``fc_cal``              +0.800 ns       +0.332 ns
-``scan_en``             +2.034 ns       +0.774 ns
+Hit inputs, worst       +0.188 ns       +0.047 ns
+``fc_bcr``              +0.928 ns       +0.370 ns
+``fc_cal``              +0.793 ns       +0.326 ns
+``scan_en``             +2.081 ns       +0.786 ns
 ======================  ==============  ==============
 
-The margin on the hit inputs is thin (``hit_in[16]`` is the worst). An input
-edge that reaches its pad more than 0.06 ns before the ``clk`` edge at the
+The margin on the hit inputs is thin (``hit_in[5]`` is the worst). An input
+edge that reaches its pad more than 0.05 ns before the ``clk`` edge at the
 fast corner can be taken by that edge. The tester should therefore place its input edges well inside the
 window, for example 5 ns after the ``clk`` edge. The setup margins were
-taken with the edge at 10 ns, and the smallest of them, 8.08 ns on
-``scan_en`` at the slow corner (``full12``), grows by the same 5 ns.
+taken with the edge at 10 ns, and the smallest of them, 8.80 ns on
+``scan_en`` at the slow corner (``full13``), grows by the same 5 ns.
 
 Outputs change after a rising edge and are valid from 10 ns before the next
-one. The scan outputs meet this with over 28 ns to spare at the slow corner
-(``full12``).
+one. The scan outputs meet this with over 29 ns to spare at the slow corner
+(``full13``).
 
 
 6. South-west keep-out
@@ -267,7 +267,7 @@ The south-west corner of the core, 250 × 250 um, is kept free for a
 radiation and process monitor. In die coordinates it spans x = 370.08 to
 620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
 and a routing obstruction on every metal. It has no cells, no macros and no
-power grid (floorplan check on the routed DEF of layout run 71), and no
+power grid (floorplan check on the routed DEF of layout run 75), and no
 routing crosses it.
 
 6.2 Power grid and ring around it
@@ -319,16 +319,16 @@ sides, with the 48 hit inputs, have no IO supply pad, and their pads take
 the IO supply through the abutted pad ring from the other sides. IOVDD and
 IOVSS feed no core cell or macro.
 
-The pads take 44.2 mW of the power virus's 250.7 mW at the typical corner
-with 10 pF loads (``full12``). The static IR drop of the core supply under
-the power virus is 0.666% (7.99 mV) on VDD and 0.692% (8.30 mV) on VSS
-(``full12``), against the specification's 1.6%. At 1.25 times the power the
-drops become 0.833% and 0.865%, within the budget of 2%. That analysis
+The pads take 44.2 mW of the power virus's 253.0 mW at the typical corner
+with 10 pF loads (``full13``). The static IR drop of the core supply under
+the power virus is 0.622% (7.47 mV) on VDD and 0.695% (8.34 mV) on VSS
+(``full13``), against the specification's 1.6%. At 1.25 times the power the
+drops become 0.778% and 0.869%, within the budget of 2%. That analysis
 leaves out the pads' own current and the IO supply, so neither the drop on
 IOVDD and IOVSS nor the noise of outputs switching together was analysed.
 
-The core draws 172.1 mA per rail. The table below gives each core supply
-pad's share from the IR report of sign-off run ``full12``. The north pads
+The core draws 174.0 mA per rail. The table below gives each core supply
+pad's share from the IR report of sign-off run ``full13``. The north pads
 carry more than the 50 mA per pad that the specification plans as a share.
 A pad's own pins can carry about 1 A, and every wire and via of the grid
 stays within its current density limit at 1.25 times the power (the
@@ -338,18 +338,18 @@ should still be kept short.
 =======  ============  ============  ============  ============  ============
 Rail     West (mA)     South 0 (mA)  South 1 (mA)  East (mA)     North (mA)
 =======  ============  ============  ============  ============  ============
-VDD      8.1           29.7          29.5          43.7          61.1
-VSS      9.7           28.8          33.7          37.9          61.9
+VDD      7.9           30.2          29.9          45.0          61.0
+VSS      10.7          28.3          34.0          44.0          57.0
 =======  ============  ============  ============  ============  ============
 
-The core holds 23,257 ``sg13g2_decap_8`` cells, 825.6 pF between VDD and
-VSS at 35.5 fF a cell (layout runs 69 and 71).
+The core holds 24,638 ``sg13g2_decap_8`` cells, 874.6 pF between VDD and
+VSS at 35.5 fF a cell (layout run 75).
 
 
 8. ECO 1: line test and revision 2
 ==================================
 
-ECO 1 is a functional change made on the routed layout of release 1.2. It
+ECO 1 is a functional change made on the routed layout of the base. It
 gives the board a way to check every ``dout`` line, and every pair of
 neighbouring lines, for stuck or shorted wires between frames. The chips of
 ECO 1 read ``ID`` 0x5253_0002; the base level reads 0x5253_0001 and has no
@@ -437,35 +437,39 @@ clusters, about 30,400 um2 of its area.
 10. Known limits
 ================
 
-The design is not signed off. Sign-off run ``full12`` ended in SIGNOFF OPEN
+The design is not signed off. Sign-off run ``full13`` ended in SIGNOFF OPEN
 with 28 checks passed, the lock check among them, and one item open. The
 mutant check caught 25 of 30 mutants against 85%, and the five survivors
 change nothing at the pins (run record "Mutants that survive the
 testbench"). The checks frozen, rebuilt, levels and faults did not apply to
 that run, and record wrote the run's figures rather than comparing them.
-Setup slack is +0.212 ns and hold slack +0.050 ns, DRC and LVS are clean,
-and the routing check passed. The ECO level's own run is given in section 8.
+Setup slack is +0.321 ns and hold slack +0.047 ns, DRC with the kit's
+main, density and extra rules and LVS are clean, and the routing check
+passed. The ECO level's own run is given in section 8.
 
 The figures above carry the limits below.
 
 * The sign-off parasitics leave the metal fill out. The project's fill
   check bounds its coupling by timing the fill as grounded shapes, and every
-  slack stays met with it (smallest setup +0.161 ns, smallest hold
-  +0.027 ns in the shift mode, layout run 71).
-* The thinnest margins of ``full12`` are hold at +0.050 ns in the shift
-  mode (the register file's write address from the SPI side) and +0.084 ns
-  in the functional mode (an SRAM write data pin), both at the fast corner,
-  and setup at +0.212 ns (a BIST collar's fail flag) and +0.333 ns (the
-  ``dout`` late budget), both at the slow corner.
-* Global routing of layout runs 69 and 71 ends with no overflow (10 tracks
-  in layout run 46, 1,243 in layout run 31). The routing check and DRC of
-  sign-off run ``full12`` passed.
+  slack stays met with it (smallest setup +0.249 ns, smallest hold
+  +0.031 ns in the shift mode, layout run 75). At the readout ports the
+  grounded fill delays ``dout_clk`` more than the words, so there the two
+  extractions are the two bounds, and both are met.
+* The thinnest margins of ``full13`` are hold at +0.047 ns in the shift
+  mode (``hit_in[5]`` to its sampler, section 5) and +0.073 ns in the
+  functional mode (a BIST collar's address into its SRAM), both at the fast
+  corner, and setup at +0.321 ns (an engine's read data to its write data)
+  and +0.430 ns (the ``dout_frame`` late budget), both at the slow corner.
+* Global routing of layout run 75 ends its stage 11 tracks over the
+  pin-access reserve in 11 gcells, all with free tracks (7 on layout run
+  71, none on run 69). Detailed routing leaves no violation, and the
+  routing check and DRC of sign-off run ``full13`` passed.
 * The timing models of the hand-off views differ from the flat timing of
-  the final netlist by up to 52 ps at the ``spi_cs_n`` recovery and removal
-  checks (read-back of the views of layout runs 69 and 71; up to 97 ps on
-  layout run 46), against 20 ps elsewhere.
-* The kit's extra DRC rules were not run, and 1,034 markers where a bond pad
-  meets its pad cell lie inside black boxes and were not counted.
+  the final netlist by up to 52 ps at the ``spi_cs_n`` setup and hold
+  checks (read-back of the views of layout runs 69, 71 and 75; up to 97 ps
+  on layout run 46), against 20 ps elsewhere.
+* 1,034 DRC markers where a bond pad meets its pad cell lie inside black
+  boxes and were not counted.
 * The antenna check could not judge the inputs of the bond pads and of
   ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
 * The IR drop is static with ideal supplies at the pads. Dynamic drop and

@@ -748,7 +748,9 @@ the SRAM and are checked on the routed layout.
      - ±1.5 ns, which leaves 7.102 − 1.5 = 5.60 ns of setup and of hold at
        the receiver's falling edge, less the duty-cycle distortion of the
        ``dout_clk`` pad.
-     - Same pad type and load, registers on one branch.
+     - Same pad type and load, registers on one branch. The last repair
+       centres each word between its setup and hold checks (layout run
+       75: at least +0.430 ns of setup and +0.644 ns of hold).
    * - ``spi_miso``
      - Launched on the falling edge and valid 40 ns before the next rising
        edge, which leaves 10 ns.
@@ -949,8 +951,8 @@ the array's ends. The table below derives the array's place and sizes.
 - Decoupling cells (``sg13g2_decap_8``, 35.5 fF between VDD and VSS at the
   typical corner) take the middle 56% of each free gap in the engines'
   channels, the front-end strips, the control strip and around the clock
-  root, before detailed routing, and at least 800 pF in all. Layout run 74
-  placed 24,638 of them, 874.6 pF (section 16.2). At half of each gap, as
+  root, before detailed routing, and at least 800 pF in all. Layout runs 74
+  and 75 placed 24,638 of them, 874.6 pF (section 16.2). At half of each gap, as
   up to release 1.2, the spare cells and the slew repair's buffers left
   767.7 pF (layout run 73).
 
@@ -962,13 +964,15 @@ steps. Layout run 71 of release 1.2, with the same placement and a changed
 SPI clock branch, ends global routing with 7 tracks over the pin-access
 reserve in 7 gcells, all with free tracks, which detailed routing clears
 (record "Run 70: skew of every clock tree at its active edges"). Layout
-run 74, with the spare cells and the data-net slew limit, ends it with 11
-tracks over in 11 gcells, all with free tracks; the spares alone left 1 to 6
+runs 74 and 75 (release 1.3), with the spare cells and the data-net slew
+limit, end it with 11 tracks over in 11 gcells, all with free tracks; the
+spares alone left 1 to 6
 and the slew repair's buffers the rest (record "Runs 72 to 74: spare cells,
 the data-net slew limit and the full rule deck"). The routed core
 utilization of layout run 69 is 56.0% without the decap and filler cells,
 and 55.9% in layout run 71. The sign-off command's own figure, which
-counts differently, is 56.1% for layout run 71 and 57.2% for layout run 74.
+counts differently, is 56.1% for layout run 71 and 57.2% for layout runs 74
+and 75; the routed figure without decap and fillers is 57.1% on run 75.
 
 14.3 Pad order
 --------------
@@ -1143,7 +1147,7 @@ listed below.
 - Decoupling cells between the rails in the channels, the front-end strips,
   the control strip and around the clock root (section 14.2): 23,257
   ``sg13g2_decap_8`` cells, 825.6 pF, in layout run 69, and 24,638 cells,
-  874.6 pF, in layout run 74. Their capacitance, 35.5 fF a cell (17.9 fF
+  874.6 pF, in layout runs 74 and 75. Their capacitance, 35.5 fF a cell (17.9 fF
   for ``sg13g2_decap_4``), comes from an AC
   simulation of the kit's cell netlist at 1.2 V and 27 °C with the kit's
   typical models (``scripts/decap_capacitance.sp``). It acts between VDD

@@ -507,3 +507,42 @@ that the layout has changed. The sign-off lines of ``full13b``:
 The release 1.2 runs of the extra rules alone, on that release's final GDS,
 are in the record "Runs 72 to 74: spare cells, the data-net slew limit and
 the full rule deck", section 1.
+
+11. Release 1.3: both levels from one checkout, with the extra rules
+--------------------------------------------------------------------
+
+The release run is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of commit f09c4ef beside the locked limits, with ``build/`` an empty folder,
+on 8 threads. A first start on commit 0a1c643 was stopped by its process
+group 24 minutes in, during the base's sign-off, once the readout window
+step of commit f09c4ef was ready; nothing of it was kept. The run built
+layout run 75, which repeats run 74w (the readout step included): the two
+give the same slack at each of about 63,000 endpoints in each of the four
+mode and corner pairs compared (``func`` slow and fast, ``shift`` fast,
+``mbist`` typical). Its whole sign-off ``full13``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        57 of 57 items passed, 252 s
+    PASS  clocks       21 of 21 items passed, 431 s
+    PASS  power        4 of 4 items passed, 488 s
+    PASS  routing      6 of 6 items passed, 621 s
+    PASS  ir           2 of 2 items passed, 763 s
+    PASS  rtl          7 of 7 items passed, 805 s
+    OPEN  mutants      1 of 2 items passed, 1207 s
+    PASS  lvs          24 of 24 items passed, 1670 s
+    PASS  drc          3 of 3 items passed, 4064 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.321 ns (slow corner, ``func`` and ``mbist``, an
+engine's read data to its write data), +0.430 ns at the output port
+(``dout_frame``), hold +0.047 ns (``shift``, fast corner) and +0.073 ns in
+``func``, +0.644 ns at the output port; power 252.97 mW; static drop
+0.622% on VDD (7.47 mV) and 0.695% on VSS (8.34 mV); cell area 996,655 um2
+without fill and macros; signal wire length 4.23 m; no router violation;
+DRC with the main, density and extra rules (863 rules) without a marker in
+4,064 s; LVS clean. The 1,034 markers where a bond pad meets its I/O cell
+lie inside black boxes and are not counted, as before.

@@ -360,3 +360,25 @@ edges"). Commit 4d2ae9f removes such cells. On layout run 71 (``full12``)
 and on the ECO level (``eco1-b``) the views were written and read back
 with 117 items passed, none failed and 4 open, the timing models of
 ``spi_cs_n`` being up to 51.9 ps off the netlist (hold, slow corner).
+
+10. Release 1.3
+---------------
+
+On layout run 74 the read-back first failed in every mode and corner on
+the spare cells' 1,692 open outputs (1,598 logic cells and 94 tie-high
+cells), which drive no net and so have nothing in the hand-off parasitics;
+since commit 72286ae it counts an output that the netlist leaves open
+apart, and a parasitics file with one real net taken out still fails. On layout run 75 of the release run
+(``full13``) the views were written and read back with 117 items passed,
+none failed and 4 open, as before. The four open items are ``spi_cs_n``'s
+model slacks against the netlist's:
+
+===================  ==============  ==========  ==========  ==========
+Corner               Check           Model, ns   Netlist,    Difference
+                                                 ns
+===================  ==============  ==========  ==========  ==========
+slow_1p08V_125C      setup           3.2739      3.2530      +20.9 ps
+slow_1p08V_125C      hold            46.4583     46.5106     -52.3 ps
+typ_1p20V_25C        hold            45.8673     45.9014     -34.2 ps
+fast_1p32V_m40C      hold            45.5287     45.5510     -22.4 ps
+===================  ==============  ==========  ==========  ==========
