@@ -385,8 +385,9 @@ covers it.
        delay cells of each readout path while that raises the smaller of
        the port's two slacks, judged by the worse of its own and
        sign-off's view (``flow/readout_window.tcl``): +0.430 ns of setup
-       and +0.644 ns of hold at worst on run 74w.
-     - layout run 74w, ``make readout-probe``
+       and +0.644 ns of hold at worst on run 74w and on run 75 of the
+       release.
+     - layout runs 74w and 75, ``make readout-probe``
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so

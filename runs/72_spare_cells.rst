@@ -12,7 +12,9 @@ corner (``flow/slew_limit.tcl``), and the core supply pads' straps are drawn
 as stripes, which the kit's extra DRC rules want. The RTL, constraints, pad
 ring, grid, macro placement and clock plan are release 1.2's. Runs 72a to
 72h were judged at global routing, runs 72, 73 and 74 were taken to GDS, and
-run 74 is the layout of release 1.3.
+run 74w ran run 74's last repair again with the readout window (section
+6). Release 1.3's release run built layout run 75 from commit f09c4ef,
+which repeats run 74w (record "Whole sign-off runs", section 11).
 
 1. Extra rules on release 1.2
 -----------------------------

@@ -105,6 +105,7 @@ E2   ECO 1 on run 71             +0.212       0.0          +0.050      n/a      
 E3   ECO 1 on run 74             +0.221       0.0          +0.047      n/a       0      2,248,762
 74w  last repair again on 74     +0.321       0.0          +0.047      n/a       0      not kept
 74x  global route                n/a          n/a          n/a         46        n/a    n/a
+75   GDS, clean checkout         +0.321       0.0          +0.047      11        0      2,248,121
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -176,7 +177,11 @@ base, in a scratch copy, with the step that centres the readout words in
 their window, and was timed by ``signoff run --only timing``; its WNS is
 register to register, the output port's worst is +0.430 ns (record, section
 6). Run 74x took a variant of the global routing layers to global routing
-alone, in a scratch copy (record, section 4).
+alone, in a scratch copy (record, section 4). Run 75 is ``make signoff`` on
+a clean checkout of commit f09c4ef, the release run of release 1.3, with the
+whole sign-off ``full13`` (record "Whole sign-off runs", section 11); it
+repeats run 74w, and its WNS is register to register. Run 75 is the base
+layout of release 1.3.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
