@@ -389,8 +389,8 @@ x (3.3 V)\ :sup:`2` x 35.2 MHz, about 61 mW in the output pads at 10 pF.
 That is the IO supply's worst case, above the 44.2 mW of all pads under
 the power virus (section 7), and the IO supply must be rated for it. The
 core's power and IR drop figures stand, because the power virus never
-idles the port, and the line test adds two flip-flops and 38 other cells to
-the core. The ECO level's own sign-off run measured the power virus within
+idles the port, and the line test adds two flip-flops and 42 other cells
+(34 gates and 8 repair buffers) to the core on layout run 75. The ECO level's own sign-off run measured the power virus within
 0.1 mW of the base's.
 
 9. Spare cells and metal-only changes

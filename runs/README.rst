@@ -106,6 +106,7 @@ E3   ECO 1 on run 74             +0.221       0.0          +0.047      n/a      
 74w  last repair again on 74     +0.321       0.0          +0.047      n/a       0      not kept
 74x  global route                n/a          n/a          n/a         46        n/a    n/a
 75   GDS, clean checkout         +0.321       0.0          +0.047      11        0      2,248,121
+E4   ECO 1 on run 75             +0.321       0.0          +0.047      n/a       0      2,248,682
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -181,7 +182,8 @@ alone, in a scratch copy (record, section 4). Run 75 is ``make signoff`` on
 a clean checkout of commit f09c4ef, the release run of release 1.3, with the
 whole sign-off ``full13`` (record "Whole sign-off runs", section 11); it
 repeats run 74w, and its WNS is register to register. Run 75 is the base
-layout of release 1.3.
+layout of release 1.3. Run E4 is ECO 1's stage on run 75 in the same
+release run, with the whole sign-off ``eco1-d``.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.

@@ -4,36 +4,36 @@ rishikesh_sync,bench_packer_hits_per_cycle,3
 rishikesh_sync,bench_workload_cycles,20036
 rishikesh_sync,bench_workload_end_ns,150985
 rishikesh_sync,bench_workload_start_ns,8391
-rishikesh_sync,cell_area_um2,952816
+rishikesh_sync,cell_area_um2,996655
 rishikesh_sync,core_area_um2,3.92753e+06
 rishikesh_sync,die_area_um2,7.41473e+06
 rishikesh_sync,excepted_endpoints,2116
 rishikesh_sync,exceptions,28
-rishikesh_sync,hold_slack_ns,0.050066
+rishikesh_sync,hold_slack_ns,0.047054
 rishikesh_sync,max_delays_ns,13.102
 rishikesh_sync,multicycles,-1
 rishikesh_sync,period_ns,7.102
-rishikesh_sync,power_mw,250.692
-rishikesh_sync,setup_slack_ns,0.211942
+rishikesh_sync,power_mw,252.968
+rishikesh_sync,setup_slack_ns,0.32122
 rishikesh_sync,synth_cells,28804
-rishikesh_sync,timed_endpoints,94133
-rishikesh_sync,wire_length_um,4.05357e+06
+rishikesh_sync,timed_endpoints,94712
+rishikesh_sync,wire_length_um,4.23157e+06
 rishikesh_sync_eco1,bench_hist_updates_per_cycle,12
 rishikesh_sync_eco1,bench_packer_hits_per_cycle,3
 rishikesh_sync_eco1,bench_workload_cycles,20036
 rishikesh_sync_eco1,bench_workload_end_ns,150985
 rishikesh_sync_eco1,bench_workload_start_ns,8391
-rishikesh_sync_eco1,cell_area_um2,953318
+rishikesh_sync_eco1,cell_area_um2,997216
 rishikesh_sync_eco1,core_area_um2,3.92753e+06
 rishikesh_sync_eco1,die_area_um2,7.41473e+06
 rishikesh_sync_eco1,excepted_endpoints,2116
 rishikesh_sync_eco1,exceptions,28
-rishikesh_sync_eco1,hold_slack_ns,0.049992
+rishikesh_sync_eco1,hold_slack_ns,0.047059
 rishikesh_sync_eco1,max_delays_ns,13.102
 rishikesh_sync_eco1,multicycles,-1
 rishikesh_sync_eco1,period_ns,7.102
-rishikesh_sync_eco1,power_mw,250.72
-rishikesh_sync_eco1,setup_slack_ns,0.211994
+rishikesh_sync_eco1,power_mw,252.997
+rishikesh_sync_eco1,setup_slack_ns,0.321219
 rishikesh_sync_eco1,synth_cells,28809
-rishikesh_sync_eco1,timed_endpoints,94151
-rishikesh_sync_eco1,wire_length_um,4.06272e+06
+rishikesh_sync_eco1,timed_endpoints,94730
+rishikesh_sync_eco1,wire_length_um,4.24226e+06

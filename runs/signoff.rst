@@ -546,3 +546,39 @@ without fill and macros; signal wire length 4.23 m; no router violation;
 DRC with the main, density and extra rules (863 rules) without a marker in
 4,064 s; LVS clean. The 1,034 markers where a bond pad meets its I/O cell
 lie inside black boxes and are not counted, as before.
+
+The base's project checks all passed on run 75: the clock report of every
+tree with the 188 spare flops among the ``clk`` sinks (insertion 2.700 ns,
+skew 0.421 ns on ``spi_sclk`` and 0.393 ns on ``clk`` at the slow corner,
+``CLOCK PASS``), the floorplan check with the spare clusters on the placed
+and routed DEF, the X, MBIST and scan shift simulations on the placed and
+final netlists, the slack with the fill (smallest +0.249 ns setup and
++0.031 ns hold), the views' read-back (117 passed, none failed, 4 open),
+the pinout check (12 of 12 rules), the IR report, the current density
+check (worst ratio 0.531 on VDD's TopMetal1 and 0.573 on VSS's Metal1) and
+the slew report (none of 37,476 data nets over 1.0 ns).
+
+ECO 1's unchanged stage then ran on run 75 (run E4), and its sign-off
+``eco1-d`` followed:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  slack        57 of 57 items passed, 175 s
+    PASS  frozen       7 of 7 items passed, 254 s
+    PASS  ir           2 of 2 items passed, 703 s
+    PASS  rtl          7 of 7 items passed, 863 s
+    OPEN  mutants      1 of 2 items passed, 1007 s
+    PASS  lvs          24 of 24 items passed, 1800 s
+    PASS  drc          3 of 3 items passed, 4298 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Its figures: 44 logic cells added (at most 70) and 133 nets rerouted (at
+most 150), no change to the frozen ports, pins, outline, placement or
+tree; setup +0.321 ns, +0.546 ns at the output port; hold +0.047 ns; power
+253.00 mW; the same static drop; DRC with the extra rules without a marker
+and LVS clean. Both levels wrote their figures to ``runs/signoff.csv`` (19
+for each level).
