@@ -203,6 +203,25 @@ reserve rounds a gcell's two tracks down to one there. It ended 46 tracks
 over, 36 of them at gcells over the macros that still had a capacity of
 one, so that reading was wrong and the variant was not taken.
 
+Layout run 75 of the release ends global routing over the same 11 gcells
+as run 74, on the same nets. Read from its global-route database, the
+nine vertical ones (the table above sorts them by the area each gcell lies
+in) are where nets cross the edges of the west column's macros: four over
+the south edge of ``g_hist[0]``'s macro (x 979 to 986 um), where an
+``and4_1`` in the south strip takes an input from channel 1, one at the
+column's south-west corner, three at the north edge of ``g_hist[4]``'s
+macro and one at that of ``g_hist[5]``'s. Their nets run from the channels to the
+south strip or the readout, or along the column: the BIST address that
+reaches the collars of ``g_hist[2]`` to ``g_hist[5]`` (``net21160``), a
+collar's fail flag and the readback gates' inputs; on all but one of the
+pairs one net is driven by a buffer that a slew repair put in
+(``load_slew*``). Each of those gcells
+leaves these nets one TopMetal1 track between the supply straps. Leading
+such nets through the column gap, which the soft blockage keeps free for
+wires that climb past the array, or keeping their buffers on the side of
+the macro where their loads are, is the next cause to take on; neither
+was tried.
+
 5. Sign-off of runs 73 and 74
 -----------------------------
 
