@@ -123,6 +123,26 @@ readout-probe:
 	    PROBE_SPEF_fast=$(PROBE_SIGNOFF)/fast_1p32V_m40C.spef $(PROBE_RUN) \
 	) > $(PROBE_LOG) 2>&1; status=$$?; grep "^PROBE" $(PROBE_LOG); test $$status -eq 0
 
+# Global routing alone on the base's tree database, with the flow's settings,
+# with TopMetal1's former 15% reserve, and with that reserve and no timing;
+# record "Runs 72 to
+# 74: spare cells, the data-net slew limit and the full rule deck", section
+# 7. Needs make layout-cts first. Each variant must print its last line.
+GRT_PROBE_LOG := $(PROJECT_ROOT)/build/checks/grt_probe.log
+
+.PHONY: grt-probe
+grt-probe:
+	mkdir -p $(dir $(GRT_PROBE_LOG))
+	( set -e; \
+	  for variant in flow tm1_reserve tm1_reserve_untimed; do \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	      PROBE_ODB=$(FLOW_RESULTS)/4_cts.odb PROBE_VARIANT=$$variant \
+	      $(LAYOUT_TOOL) -no_splash -threads 4 -exit $(PROJECT_ROOT)/scripts/grt_probe.tcl; \
+	  done \
+	) > $(GRT_PROBE_LOG) 2>&1; status=$$?; \
+	grep -E "^TopMetal1 +Vertical|GRT-9038\] Overflow of the first|GRT-9010|^Total  |^PROBE" $(GRT_PROBE_LOG); \
+	test $$status -eq 0 && test $$(grep -c "^PROBE variant .* done" $(GRT_PROBE_LOG)) -eq 3
+
 layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-floorplan
