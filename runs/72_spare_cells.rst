@@ -14,7 +14,10 @@ ring, grid, macro placement and clock plan are release 1.2's. Runs 72a to
 72h were judged at global routing, runs 72, 73 and 74 were taken to GDS, and
 run 74w ran run 74's last repair again with the readout window (section
 6). Release 1.3's release run built layout run 75 from commit f09c4ef,
-which repeats run 74w (record "Whole sign-off runs", section 11).
+which repeats run 74w (record "Whole sign-off runs", section 11). Section
+7 finds why global routing of runs 73 to 75 ended over its reserve and
+takes the reserve off TopMetal1 (runs 75t and 75u); the release run on
+commit d4e4be7 built layout run 76 so.
 
 1. Extra rules on release 1.2
 -----------------------------
@@ -196,12 +199,16 @@ the west mouths of the west column's channels (x 712.8 um, one over 22 or
 buffers meet. Detailed routing clears them all. The count is above run 71's
 7 tracks, and three placements of the limit were tried against it (runs
 72b, 72c and 72h, with 72d, 73 and 74 at 1.0 ns); the best with the limit,
-11 tracks, stays listed open with this cause. One more variant (run 74x,
-taken to global routing in a scratch copy of commit 6b4ddf2) kept no
-pin-access reserve on TopMetal1 over the macros, on the reading that the
+11 tracks, was listed open with this cause. One more variant (run 74x,
+taken to global routing in a scratch copy of commit 6b4ddf2) set a region
+adjustment of 0 on TopMetal1 over each macro, on the reading that the
 reserve rounds a gcell's two tracks down to one there. It ended 46 tracks
 over, 36 of them at gcells over the macros that still had a capacity of
-one, so that reading was wrong and the variant was not taken.
+one, and the variant was not taken. That run was first read as refuting
+the reading; section 7 shows that the region adjustment never lifted the
+layer's reserve (its resource table gives TopMetal1 74,960 tracks, 196
+fewer than run 74's 75,156), so run 74x did not test it, and that the
+layer's reserve is the cause.
 
 Layout run 75 of the release ends global routing over the same 11 gcells
 as run 74, on the same nets. Read from its global-route database, the
@@ -219,8 +226,9 @@ pairs one net is driven by a buffer that a slew repair put in
 leaves these nets one TopMetal1 track between the supply straps. Leading
 such nets through the column gap, which the soft blockage keeps free for
 wires that climb past the array, or keeping their buffers on the side of
-the macro where their loads are, is the next cause to take on; neither
-was tried.
+the macro where their loads are, was the next step planned. Neither was
+tried, since section 7 finds the cause in the reserve on TopMetal1 and
+removes it.
 
 5. Sign-off of runs 73 and 74
 -----------------------------
@@ -369,3 +377,63 @@ setup and +0.031 ns of hold, as on run 74. ECO 1's unchanged stage on run
 and frozen checks with 44 cells added and 133 nets rerouted (130 on run
 E3, at most 150), setup +0.321 ns, +0.546 ns at the output port, and hold
 +0.047 ns; its goals could not be judged in a run without the bench.
+
+
+7. The reserve on TopMetal1
+---------------------------
+
+Global routing keeps a reserve of each layer back from its capacity
+(``flow/route_pre.tcl``): 30% of Metal2 and Metal3 for pin access and, up
+to layout run 75, 15% of Metal4, Metal5 and TopMetal1. Its resource table
+in run 75's log gives TopMetal1 126,205 tracks and 75,156 after the
+reserve, 40% off rather than 15%. A gcell is 7.2 um square and
+TopMetal1's pitch 2.28 um, so a gcell holds two or three of its tracks,
+and the reserve is taken in whole tracks per gcell: three became two and
+two became one. Over the macros TopMetal1 is the only vertical layer, and
+the congestion report of run 75 gives each of the nine vertical gcells
+where global routing ended over its reserve a capacity of one and a usage
+of two. No pin of a standard cell or of the SRAM macro lies on TopMetal1
+(neither LEF file names the layer), so the reserve held nothing back for
+pin access there. Run 74x's region adjustment of 0 over the macros never
+lifted the layer's reserve: its resource table gives TopMetal1 74,960
+tracks, 196 fewer than run 74's, and its gcells over the macros kept a
+capacity of one.
+
+``make grt-probe`` (``scripts/grt_probe.tcl``) routes the tree database
+globally once, with the flow's layers, reserves and pin access, and prints
+the resource table and the overflow at the end of the first full route,
+before the stage's repairs. On run 75's tree database (run 76's is the same
+file, since the change below comes after the tree), at 4 threads:
+
+============================================  ==============  =================
+Setting                                       TopMetal1       First route ends
+                                              tracks          over the reserve
+============================================  ==============  =================
+TopMetal1 15% (runs up to 75)                 75,156          14 tracks
+TopMetal1 15%, routing without timing         75,156          1 track
+TopMetal1 without reserve (commit d4e4be7)    126,205         1 track
+============================================  ==============  =================
+
+Both changes end the first route one track over, but only one holds
+through the stage. Run 75u took the flow's routing stage on run 75's tree
+database, in a scratch copy at 7 threads, with routing without timing: the
+incremental route after the slew and capacitance repair ended 244 tracks
+over in 218 gcells and the stage 10 tracks over, and it was not taken. Run
+75t took the same stage with TopMetal1 kept whole, in a scratch copy at 7
+threads: the first route ends one track over, on Metal3 at the west mouth
+of the channel between ``g_hist[4]`` and ``g_hist[5]`` (x 727.2 um,
+y 1713.6 um, 25 of 24 tracks), the route after the slew repair one, and
+the route after the setup and hold repair none, so that global routing ends
+its stage without overflow, as run 69 did. Detailed routing ended without
+a violation, with 156.5 mm of TopMetal1 wire against 151.2 mm on run 75.
+``make congestion`` on it reads the last route's end from the log
+(GRT-1279: the route stored no marker, and the report's one entry is the
+first route's) and gives 0 gcells by area. Commit d4e4be7 keeps TopMetal1
+whole in the flow; the release run on it built layout run 76, whose
+databases from the tree to the routed and final DEF are those of run 75t
+to the byte (run 75t ran at 7 threads, the release run at 8). Before its
+last repair, sign-off's timing of run 76 gives +0.414 ns of setup and
++0.033 ns of hold (run 75: +0.322 and +0.047 ns).
+
+``make congestion``'s map of run 75 (``doc/images/congestion_run75.png``)
+draws the eleven gcells of section 4 in red; that of run 76 has none.
