@@ -7,11 +7,8 @@
 # constraints, and changes one setting after them, named by PROBE_VARIANT:
 #
 #   flow         none: the flow's settings as they stand
-#   tm1_reserve  TopMetal1 keeps 15% back, as Metal4 and Metal5 do (the
-#                flow's setting up to layout run 75)
-#   tm1_reserve_untimed
-#                as tm1_reserve, and the route goes without timing
-#                (-critical_nets_percentage 0)
+#   tm1_whole    TopMetal1 keeps nothing back (commit d4e4be7, layout run 76)
+#   untimed      the route goes without timing (-critical_nets_percentage 0)
 #
 # It prints global routing's resource table and its overflow at the end of
 # the first full route, before the stage's repairs and their incremental
@@ -37,13 +34,10 @@ source [file join [file dirname [file normalize [info script]]] .. flow route_pr
 set variant $::env(PROBE_VARIANT)
 set extra {}
 switch -- $variant {
-  flow        {}
-  tm1_reserve { set_global_routing_layer_adjustment TopMetal1 0.15 }
-  tm1_reserve_untimed {
-    set_global_routing_layer_adjustment TopMetal1 0.15
-    set extra {-critical_nets_percentage 0}
-  }
-  default     { error "grt_probe: unknown PROBE_VARIANT '$variant'" }
+  flow      {}
+  tm1_whole { set_global_routing_layer_adjustment TopMetal1 0 }
+  untimed   { set extra {-critical_nets_percentage 0} }
+  default   { error "grt_probe: unknown PROBE_VARIANT '$variant'" }
 }
 
 pin_access
