@@ -124,17 +124,16 @@ readout-probe:
 	) > $(PROBE_LOG) 2>&1; status=$$?; grep "^PROBE" $(PROBE_LOG); test $$status -eq 0
 
 # Global routing alone on the base's tree database, with the flow's settings,
-# with TopMetal1's former 15% reserve, and with that reserve and no timing;
-# record "Runs 72 to
-# 74: spare cells, the data-net slew limit and the full rule deck", section
-# 7. Needs make layout-cts first. Each variant must print its last line.
+# with no reserve on TopMetal1, and without timing; record "Runs 72 to 74:
+# spare cells, the data-net slew limit and the full rule deck", section 7.
+# Needs make layout-cts first. Each variant must print its last line.
 GRT_PROBE_LOG := $(PROJECT_ROOT)/build/checks/grt_probe.log
 
 .PHONY: grt-probe
 grt-probe:
 	mkdir -p $(dir $(GRT_PROBE_LOG))
 	( set -e; \
-	  for variant in flow tm1_reserve tm1_reserve_untimed; do \
+	  for variant in flow tm1_whole untimed; do \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_SDC=$(FLOW_RESULTS)/4_cts.sdc \
 	      PROBE_ODB=$(FLOW_RESULTS)/4_cts.odb PROBE_VARIANT=$$variant \
 	      $(LAYOUT_TOOL) -no_splash -threads 4 -exit $(PROJECT_ROOT)/scripts/grt_probe.tcl; \
