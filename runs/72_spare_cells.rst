@@ -16,8 +16,10 @@ run 74w ran run 74's last repair again with the readout window (section
 6). Release 1.3's release run built layout run 75 from commit f09c4ef,
 which repeats run 74w (record "Whole sign-off runs", section 11). Section
 7 finds why global routing of runs 73 to 75 ended over its reserve and
-takes the reserve off TopMetal1 (runs 75t and 75u); the release run on
-commit d4e4be7 built layout run 76 so.
+takes the reserve off TopMetal1 (runs 75t and 75u). A release run on
+commit d4e4be7 built layout run 76 so; its base closed global routing,
+but ECO 1 on it (run E5) moved more nets than its goal allows, and commit
+561dcc3 gave the reserve back.
 
 1. Extra rules on release 1.2
 -----------------------------
@@ -227,8 +229,9 @@ leaves these nets one TopMetal1 track between the supply straps. Leading
 such nets through the column gap, which the soft blockage keeps free for
 wires that climb past the array, or keeping their buffers on the side of
 the macro where their loads are, was the next step planned. Neither was
-tried, since section 7 finds the cause in the reserve on TopMetal1 and
-removes it.
+tried yet. Section 7 finds the cause in the reserve on TopMetal1; taking it
+off closed global routing but cost ECO 1 its goal on rerouted nets, and it
+was given back.
 
 5. Sign-off of runs 73 and 74
 -----------------------------
@@ -428,12 +431,45 @@ its stage without overflow, as run 69 did. Detailed routing ended without
 a violation, with 156.5 mm of TopMetal1 wire against 151.2 mm on run 75.
 ``make congestion`` on it reads the last route's end from the log
 (GRT-1279: the route stored no marker, and the report's one entry is the
-first route's) and gives 0 gcells by area. Commit d4e4be7 keeps TopMetal1
-whole in the flow; the release run on it built layout run 76, whose
-databases from the tree to the routed and final DEF are those of run 75t
-to the byte (run 75t ran at 7 threads, the release run at 8). Before its
-last repair, sign-off's timing of run 76 gives +0.414 ns of setup and
-+0.033 ns of hold (run 75: +0.322 and +0.047 ns).
+first route's) and gives 0 gcells by area. Commit d4e4be7 kept TopMetal1
+whole in the flow, and a release run on a clean clone of it (record "Whole
+sign-off runs", section 12) built layout run 76, whose databases from the
+tree to the routed and final DEF are those of run 75t to the byte (run 75t
+ran at 7 threads, the release run at 8). Before its last repair,
+sign-off's timing of run 76 gives +0.414 ns of setup and +0.033 ns of hold
+(run 75: +0.322 and +0.047 ns). Its base passed every check but the
+mutant item, with +0.557 ns of setup between registers.
 
 ``make congestion``'s map of run 75 (``doc/images/congestion_run75.png``)
 draws the eleven gcells of section 4 in red; that of run 76 has none.
+
+ECO 1's unchanged stage on run 76 (run E5) then failed a goal of the ECO
+level: its sign-off ``eco1-e`` counts 185 nets rerouted, over the 150 that
+the change may move (run E4 on run 75: 133). The stage's own count of start
+nets whose wires changed rose from 87 to 136, with the same 47 nets taken
+off and routed again. Its detailed routing began with 175 violations, 110
+of them on TopMetal1 (62 shorts, 48 spacing), where on run 75 it began with
+70, 37 on TopMetal1, and the nets it moved to clear them lie over the west
+column's macros (``net3801`` and ``net3815`` over ``g_hist[2]``, for
+example). The reading is that with every TopMetal1 track open to the
+base's global routing the base fills them, so that the ECO's routing finds
+no free track there; the runs below agree with it but do not prove it.
+Four changes to the ECO's stage were tried on run 76 in scratch copies and
+none was taken: the base's layer reserves set in the stage's own session,
+with TopMetal1 at 0 or at 15% (run E5a), and every other start net marked
+``dont_touch`` for its detailed routing, in the database and by
+``set_dont_touch`` (E5b), changed nothing, to the same 136 nets; the ECO's nets held
+below TopMetal1 (E5c, ``set_net_routing``) still began detailed routing
+with 171 violations, 110 on TopMetal1; and signal routing held to Metal5 in
+the session (E5d) made the router take every net with TopMetal1 wire anew
+(21,519 violations) and was stopped.
+
+A chip whose metal-only changes go over their goal is not one to release,
+so commit 561dcc3 gives TopMetal1 its reserve back, and the flow builds run
+75's layout again. Global routing's 11 tracks over the reserve stay listed
+open, now with their cause: the reserve, taken in whole tracks, leaves one
+track a gcell over the macros, and the base's nets that cross the west
+column's macros need more than that at their edges, while the ECO needs
+the tracks that the reserve keeps free. The next step is to leave room on
+TopMetal1 over the macros in another way, fewer of the base's nets
+crossing them, so that the reserve can go where it costs nothing.

@@ -107,6 +107,10 @@ E3   ECO 1 on run 74             +0.221       0.0          +0.047      n/a      
 74x  global route                n/a          n/a          n/a         46        n/a    n/a
 75   GDS, clean checkout         +0.321       0.0          +0.047      11        0      2,248,121
 E4   ECO 1 on run 75             +0.321       0.0          +0.047      n/a       0      2,248,682
+75u  route, no timing in GRT     n/a          n/a          n/a         10        0      n/a
+75t  GDS, TopMetal1 whole        +0.414       0.0          +0.033      0         0      not kept
+76   GDS, clean checkout         +0.414       0.0          +0.033      0         0      2,248,212
+E5   ECO 1 on run 76             +0.435       0.0          +0.033      n/a       0      2,248,773
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -183,7 +187,18 @@ a clean checkout of commit f09c4ef, the release run of release 1.3, with the
 whole sign-off ``full13`` (record "Whole sign-off runs", section 11); it
 repeats run 74w, and its WNS is register to register. Run 75 is the base
 layout of release 1.3. Run E4 is ECO 1's stage on run 75 in the same
-release run, with the whole sign-off ``eco1-d``.
+release run, with the whole sign-off ``eco1-d``. Runs 75u and 75t took
+run 75's tree database through the flow's routing stage in scratch copies,
+75u with global routing without timing and 75t with no reserve on
+TopMetal1 (record, section 7); run 75t went on to its GDS, and its figures
+are sign-off's timing before the last repair (``signoff run --only
+timing``). Run 76 is ``make signoff`` on a clean checkout of commit d4e4be7,
+which kept TopMetal1 whole, with the whole sign-off ``full14``, and run E5
+is ECO 1's stage on it with ``eco1-e``, which failed the ECO's goal on
+rerouted nets (185 of at most 150); commit 561dcc3 gave TopMetal1 its
+reserve back, and run 76 is not a release (record "Whole sign-off runs",
+section 12). Their WNS is the worst of all groups: run 76's is at the
+output port, E5's between registers.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.

@@ -582,3 +582,107 @@ tree; setup +0.321 ns, +0.546 ns at the output port; hold +0.047 ns; power
 253.00 mW; the same static drop; DRC with the extra rules without a marker
 and LVS clean. Both levels wrote their figures to ``runs/signoff.csv`` (19
 for each level).
+
+
+12. Commit d4e4be7: TopMetal1 without a reserve, not released
+--------------------------------------------------------------
+
+A release run, ``make signoff SIGNOFF_ARGS=--record``, ran on a clean
+clone of commit d4e4be7 beside the locked limits, with ``build/`` an empty
+folder, on 8 threads; the make took 3 h 47 min and ended with exit 2,
+since the ECO level's sign-off did not pass. Commit d4e4be7 differs from
+release 1.3 (commit f09c4ef) in global routing alone, which keeps no
+reserve on TopMetal1 (record "Runs 72 to 74: spare cells, the data-net
+slew limit and the full rule deck", section 7). The run built
+layout run 76. Its databases up to the tree are those of run 75 to the
+byte, and from global routing to the base's final DEF those of run 75t.
+Global routing ends its stage without overflow (first full route one track
+on Metal3, none after the stage's setup and hold repair). Its whole
+sign-off ``full14``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        57 of 57 items passed, 271 s
+    PASS  clocks       21 of 21 items passed, 458 s
+    PASS  power        4 of 4 items passed, 521 s
+    PASS  routing      6 of 6 items passed, 750 s
+    PASS  ir           2 of 2 items passed, 848 s
+    PASS  rtl          7 of 7 items passed, 864 s
+    OPEN  mutants      1 of 2 items passed, 1294 s
+    PASS  lvs          24 of 24 items passed, 1992 s
+    PASS  drc          3 of 3 items passed, 4458 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.414 ns at the output port (``dout[15]``) and
++0.557 ns between registers (slow corner, ``func`` and ``mbist``, a BIST
+collar's port-B check to its fail flag), hold +0.033 ns (``shift``, fast
+corner, ``hit_in[5]`` to its sampler) and +0.079 ns in ``func``, +0.520 ns
+at the output port; power 252.95 mW; static drop 0.622% on VDD (7.47 mV)
+and 0.693% on VSS (8.31 mV); cell area 996,746 um2 without fill and
+macros; signal wire length 4.24 m; no router violation; DRC with the main,
+density and extra rules without a marker in 4,458 s; LVS clean. The 1,034
+markers where a bond pad meets its I/O cell lie inside black boxes and are
+not counted, as before.
+
+Before its last repair, sign-off's timing of run 76 gave +0.414 ns of setup
+and +0.033 ns of hold; the last repair's readout step changed 17 delay
+cells and left every readout port at least +0.415 ns of setup and
++0.358 ns of hold in the worse of its two views. Register-to-register
+setup rose from +0.321 ns on run 75 to +0.557 ns. The worst hold fell
+from +0.047 to +0.033 ns on the same path, ``hit_in[5]`` through its delay
+chain to its sampler's data pin in ``shift`` at the fast corner; the last
+repair pads only scan inputs in ``shift`` (it lists this pin with
+FLW-0791), so the chain behind the pad sets that margin.
+
+The base's project checks all passed on run 76: the clock report of every
+tree with the 188 spare flops among the ``clk`` sinks (insertion 2.691 ns,
+skew 0.411 ns on ``spi_sclk`` and 0.382 ns on ``clk`` at the slow corner,
+``CLOCK PASS``), the floorplan check with the spare clusters on the placed
+and routed DEF, the X, MBIST and scan shift simulations on the placed and
+final netlists, the slack with the fill (smallest +0.254 ns setup and
++0.017 ns hold), the views' read-back (117 passed, none failed, 4 open,
+``spi_cs_n`` up to 52.3 ps), the pinout check (12 of 12 rules), the IR
+report, the current density check (worst ratio 0.532 on VDD's Metal1 and
+0.574 on VSS's Metal1) and the slew report (none of 37,432 data nets over
+1.0 ns).
+
+ECO 1's unchanged stage then ran on run 76 (run E5), and its sign-off
+``eco1-e`` followed:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  slack        57 of 57 items passed, 197 s
+    PASS  frozen       7 of 7 items passed, 273 s
+    PASS  ir           2 of 2 items passed, 826 s
+    PASS  rtl          7 of 7 items passed, 940 s
+    OPEN  mutants      1 of 2 items passed, 1122 s
+    PASS  lvs          24 of 24 items passed, 2375 s
+    PASS  drc          3 of 3 items passed, 5073 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 185 (at most 150)
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rishikesh_sync_eco1 (not signed off): 28 passed; failed: goals; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Its figures: 44 logic cells added (at most 70) and 185 nets rerouted (at
+most 150), no change to the frozen ports, pins, outline, placement or
+tree; setup +0.435 ns (the register file's read address to its read data)
+and +0.462 ns at the output port; hold +0.033 ns; power 252.98 mW. Every project check of the ECO level passed: the clock
+report, the floorplan check on the routed DEF, the slack with the fill,
+the views' read-back, the scan shift, X and MBIST simulations of the final
+netlist, the pinout check, the IR report, the current density check, the
+slew report and the map onto the spares (34 gates and 2 flops, no gap,
+worst 127 um).
+
+The ECO's goal on rerouted nets failed, so this run is not a release, and
+commit 561dcc3 restores TopMetal1's reserve; the flow then builds run 75's
+layout again, and release 1.3 (commit f09c4ef) stays the release. The
+record "Runs 72 to 74: spare cells, the data-net slew limit and the full
+rule deck", section 7, gives what the ECO's routing met on run 76 and the
+changes to its stage that were tried. The run's ``--record`` wrote its
+figures into its own clone's ``runs/signoff.csv``; the committed file keeps
+release 1.3's, which the flow builds again.
