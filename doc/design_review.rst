@@ -15,7 +15,8 @@ the Rishikesh-SYNC specification. Findings L1 to L6 are the project's own,
 from reading the RTL against the specification, from the testbench and from
 the placed layout; each was fixed in the RTL. Findings L7 to L15 come from
 the routed layout and its sign-off runs, and were fixed in the flow or are
-listed as open; L16 to L19 from the layout of release 1.3. Findings E1 to E4 come from the review of the plan of ECO 1
+listed as open; L16 to L20 from the layout of release 1.3 and the runs
+after it. Findings E1 to E4 come from the review of the plan of ECO 1
 (the line test and revision 2), made before its work started, and each is
 covered by the ECO's own tests and runs. Findings S1 to S5 come from the
 review of the plan of release 1.3 (spare cells and the full rule deck), and
@@ -364,7 +365,7 @@ covers it.
      - risks a target
      - The limit is set after each setup repair and a slew repair follows
        it. Global routing still ends 11 tracks over, against release 1.2's
-       7, and the item is listed open.
+       7, and the item is listed open; L20 gives its cause.
      - layout runs 72 to 74, ``make congestion``
    * - L18
      - The spares and the slew repair's buffers took free sites from the
@@ -388,6 +389,20 @@ covers it.
        and +0.644 ns of hold at worst on run 74w and on run 75 of the
        release.
      - layout runs 74w and 75, ``make readout-probe``
+   * - L20
+     - Global routing's 15% reserve on TopMetal1 is taken in whole tracks,
+       since a gcell of 7.2 um holds two or three of its 2.28 um tracks: it
+       takes 40% of the layer and leaves one track a gcell over the macros,
+       where TopMetal1 is the only vertical layer. Nine of the eleven
+       gcells where layout run 75 ended over its reserve are such single
+       tracks at the macros' edges.
+     - risks a target
+     - Without the reserve (commit d4e4be7, layout run 76) global routing
+       ended its stage with no overflow, but ECO 1 on that base moved 185
+       nets against its goal of 150, so commit 561dcc3 gives the reserve
+       back and the item stays open. Fewer base nets over the macros is
+       the next step.
+     - ``make grt-probe``, layout runs 75t, 76 and E5, ``make congestion``
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so

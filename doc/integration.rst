@@ -104,8 +104,9 @@ Figure                      Slow corner     Typical         Fast corner
 ``spi_sclk`` skew           0.421 ns        0.262 ns        0.155 ns
 ==========================  ==============  ==============  ==============
 
-The 17 output registers are within 0.043 ns of their mean clock arrival at
-the slow corner (sign-off run ``full13``). On layout run
+The 17 output registers are within 0.009 ns of their mean clock arrival,
+0.016 ns from the first to the last, at the slow corner (clock arrival at
+their clock pins in sign-off run ``full13``). On layout run
 31 the hit inputs reached their first sampler
 stages 4.57 to 5.03 ns after their pads at the slow corner, a spread of
 0.46 ns over the 96 stages, which adds to the error of each slot boundary.
@@ -463,7 +464,11 @@ The figures above carry the limits below.
 * Global routing of layout run 75 ends its stage 11 tracks over the
   pin-access reserve in 11 gcells, all with free tracks (7 on layout run
   71, none on run 69). Detailed routing leaves no violation, and the
-  routing check and DRC of sign-off run ``full13`` passed.
+  routing check and DRC of sign-off run ``full13`` passed. Nine of them
+  are single TopMetal1 tracks over the macros, where the reserve leaves one
+  track a gcell; a base without that reserve ended global routing with
+  none, but left a later metal-only change too few free tracks there
+  (ECO 1 moved 185 nets against its goal of 150), so the reserve stays.
 * The timing models of the hand-off views differ from the flat timing of
   the final netlist by up to 52 ps at the ``spi_cs_n`` setup and hold
   checks (read-back of the views of layout runs 69, 71 and 75; up to 97 ps
