@@ -473,3 +473,25 @@ column's macros need more than that at their edges, while the ECO needs
 the tracks that the reserve keeps free. The next step is to leave room on
 TopMetal1 over the macros in another way, fewer of the base's nets
 crossing them, so that the reserve can go where it costs nothing.
+
+``scripts/tm1_over_macros.py`` measures the vertical TopMetal1 wire over
+the 13 SRAM macros in a routed DEF, net by net, and splits the nets into
+those that synthesis named and those that the layout's repairs made. On
+the base's final DEF of each run:
+
+=======================  ========  ===========  ==============  ==============
+Layout run               Nets      Wire, um     Nets made by    Their wire,
+                                                repairs         um
+=======================  ========  ===========  ==============  ==============
+71 (release 1.2)         403       89,281       270             70,255
+75 (release 1.3)         441       89,565       345             76,541
+76 (TopMetal1 whole)     511       94,073       422             82,398
+=======================  ========  ===========  ==============  ==============
+
+The slew limit left the wire over the macros where it was (89.3 against
+89.6 mm from run 71 to run 75) but cut it into 38 more nets, nearly all of
+them behind repair buffers; each of them must come down from TopMetal1
+outside the macros, in the channels and strips beside their edges, where
+the reserve leaves one track a gcell. Without the reserve the base put 4.5 mm more wire on
+TopMetal1 over the macros in 70 more nets. The script stopped with exit 1
+on a DEF cut short before its COMPONENTS section.
