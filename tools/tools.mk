@@ -124,23 +124,25 @@ readout-probe:
 	) > $(PROBE_LOG) 2>&1; status=$$?; grep "^PROBE" $(PROBE_LOG); test $$status -eq 0
 
 # Global routing alone on the base's tree database, with the flow's settings,
-# with no reserve on TopMetal1, and without timing; record "Runs 72 to 74:
-# spare cells, the data-net slew limit and the full rule deck", section 7.
-# Needs make layout-cts first. Each variant must print its last line.
-GRT_PROBE_LOG := $(PROJECT_ROOT)/build/checks/grt_probe.log
+# with no reserve on TopMetal1, and without timing, or with the variants that
+# scripts/grt_probe.tcl lists in GRT_PROBE_VARIANTS; record "Runs 72 to 74:
+# spare cells, the data-net slew limit and the full rule deck", sections 7
+# and 8. Needs make layout-cts first. Each variant must print its last line.
+GRT_PROBE_LOG      := $(PROJECT_ROOT)/build/checks/grt_probe.log
+GRT_PROBE_VARIANTS ?= flow tm1_whole untimed
 
 .PHONY: grt-probe
 grt-probe:
 	mkdir -p $(dir $(GRT_PROBE_LOG))
 	( set -e; \
-	  for variant in flow tm1_whole untimed; do \
+	  for variant in $(GRT_PROBE_VARIANTS); do \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_SDC=$(FLOW_RESULTS)/4_cts.sdc \
 	      PROBE_ODB=$(FLOW_RESULTS)/4_cts.odb PROBE_VARIANT=$$variant \
 	      $(LAYOUT_TOOL) -no_splash -threads 4 -exit $(PROJECT_ROOT)/scripts/grt_probe.tcl; \
 	  done \
 	) > $(GRT_PROBE_LOG) 2>&1; status=$$?; \
 	grep -E "^TopMetal1 +Vertical|GRT-9038\] Overflow of the first|GRT-9010|^Total  |^PROBE" $(GRT_PROBE_LOG); \
-	test $$status -eq 0 && test $$(grep -c "^PROBE variant .* done" $(GRT_PROBE_LOG)) -eq 3
+	test $$status -eq 0 && test $$(grep -c "^PROBE variant .* done" $(GRT_PROBE_LOG)) -eq $(words $(GRT_PROBE_VARIANTS))
 
 layout-placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-netlist
