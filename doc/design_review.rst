@@ -390,9 +390,10 @@ covers it.
        release.
      - layout runs 74w and 75, ``make readout-probe``
    * - L20
-     - Global routing's 15% reserve on TopMetal1 is taken in whole tracks,
-       since a gcell of 7.2 um holds two or three of its 2.28 um tracks: it
-       takes 40% of the layer and leaves one track a gcell over the macros,
+     - Global routing's 15% reserve on TopMetal1 is taken in whole tracks:
+       it counts two tracks in a gcell of 7.2 um (the layer's line-to-via
+       pitch of 3.21 um), so the reserve takes 40% of the layer and leaves
+       one track a gcell over the macros,
        where TopMetal1 is the only vertical layer. Nine of the eleven
        gcells where layout run 75 ended over its reserve are such single
        tracks at the macros' edges.
@@ -400,9 +401,13 @@ covers it.
      - Without the reserve (commit d4e4be7, layout run 76) global routing
        ended its stage with no overflow, but ECO 1 on that base moved 185
        nets against its goal of 150, so commit 561dcc3 gives the reserve
-       back and the item stays open. Fewer base nets over the macros is
-       the next step.
-     - ``make grt-probe``, layout runs 75t, 76 and E5, ``make congestion``
+       back and the item stays open. The reserve on one gcell column in
+       three (layout run 77) closed global routing, but ECO 1's stage on
+       it changed 163 start nets (87 on layout run 75); the reserve lifted
+       at the macros' edges (layout run 77b) moved the overflow into the
+       macros. Fewer base nets over the macros is the next step.
+     - ``make grt-probe``, layout runs 75t, 76, E5, 77, E6 and 77b,
+       ``make congestion``
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so

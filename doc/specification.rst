@@ -969,11 +969,11 @@ limit, end it with 11 tracks over in 11 gcells, all with free tracks; the
 spares alone left 1 to 6
 and the slew repair's buffers the rest (record "Runs 72 to 74: spare cells,
 the data-net slew limit and the full rule deck"). Nine of the eleven are
-single TopMetal1 tracks over the macros, where the 15% reserve, taken in
-whole tracks, leaves one track a gcell. Without that reserve layout run 76
-ended global routing with no overflow, but ECO 1 on it moved 185 nets,
-over its goal of 150, so TopMetal1 keeps its reserve (same record, section
-7). The routed core
+single TopMetal1 tracks over the macros, where global routing counts two
+tracks a gcell and the 15% reserve, taken in whole tracks, leaves one.
+Without that reserve layout run 76 ended global routing with no overflow,
+but ECO 1 on it moved 185 nets, over its goal of 150, so TopMetal1 keeps
+its reserve (same record, sections 7 and 8). The routed core
 utilization of layout run 69 is 56.0% without the decap and filler cells,
 and 55.9% in layout run 71. The sign-off command's own figure, which
 counts differently, is 56.1% for layout run 71 and 57.2% for layout runs 74

@@ -19,7 +19,9 @@ which repeats run 74w (record "Whole sign-off runs", section 11). Section
 takes the reserve off TopMetal1 (runs 75t and 75u). A release run on
 commit d4e4be7 built layout run 76 so; its base closed global routing,
 but ECO 1 on it (run E5) moved more nets than its goal allows, and commit
-561dcc3 gave the reserve back.
+561dcc3 gave the reserve back. Section 8 tries two ways to set the reserve
+on TopMetal1 other than layer-wide (runs 77 and 77b, ECO 1's stage on run
+77 as run E6); neither was taken.
 
 1. Extra rules on release 1.2
 -----------------------------
@@ -389,10 +391,10 @@ Global routing keeps a reserve of each layer back from its capacity
 (``flow/route_pre.tcl``): 30% of Metal2 and Metal3 for pin access and, up
 to layout run 75, 15% of Metal4, Metal5 and TopMetal1. Its resource table
 in run 75's log gives TopMetal1 126,205 tracks and 75,156 after the
-reserve, 40% off rather than 15%. A gcell is 7.2 um square and
-TopMetal1's pitch 2.28 um, so a gcell holds two or three of its tracks,
-and the reserve is taken in whole tracks per gcell: three became two and
-two became one. Over the macros TopMetal1 is the only vertical layer, and
+reserve, 40% off rather than 15%. A gcell is 7.2 um square; three of
+TopMetal1's 2.28 um tracks fit in it, but global routing counts the layer
+at its line-to-via pitch of 3.21 um, two tracks a gcell (section 8), and
+takes the reserve in whole tracks per gcell: of two, one is left. Over the macros TopMetal1 is the only vertical layer, and
 the congestion report of run 75 gives each of the nine vertical gcells
 where global routing ended over its reserve a capacity of one and a usage
 of two. No pin of a standard cell or of the SRAM macro lies on TopMetal1
@@ -495,3 +497,123 @@ outside the macros, in the channels and strips beside their edges, where
 the reserve leaves one track a gcell. Without the reserve the base put 4.5 mm more wire on
 TopMetal1 over the macros in 70 more nets. The script stopped with exit 1
 on a DEF cut short before its COMPONENTS section.
+
+
+8. Other ways to hold the reserve on TopMetal1
+----------------------------------------------
+
+Section 7 left open how a reserve on TopMetal1 could keep room for a
+metal-only change without rounding the capacity over the macros down to
+one. This section reads how global routing counts the layer, tries two
+other ways to set the reserve (layout runs 77 and 77b), and times ECO 1's
+unchanged stage on run 77 (run E6). Neither was taken; the flow keeps the
+layer-wide reserve of commit 561dcc3.
+
+**How global routing counts TopMetal1.** Its log gives the layer a
+line-to-via pitch of 3.21 um. ``make grt-probe`` with the variants of
+``GRT_PROBE_VARIANTS`` (``scripts/grt_probe.tcl``) on run 75's tree
+database, at 4 threads, gives:
+
+================  ==============  =================  ==========================
+Variant           TopMetal1       First route ends   Setting
+                  tracks          over the reserve
+================  ==============  =================  ==========================
+``flow``          75,156          14 tracks          15% on the layer (run 75)
+``tm1_whole``     126,205         1 track            none (run 76)
+``column_15``     125,889         not read           15% on one gcell column
+``column_50``     125,889         not read           50% on the same column
+``columns_2_0``   96,494          11 tracks          15% on every second column
+``columns_3_0``   107,772         2 tracks           15% on every third column
+``columns_3_1``   105,681         7 tracks           the same from column 1
+``columns_4_0``   111,296         4 tracks           15% on every fourth column
+``edge_rows_0``   66,666          26 tracks          15% on every gcell, as
+                                                     regions
+``edge_rows_1``   69,546          19 tracks          the same, none within one
+                                                     row of a macro's edge
+``edge_rows_2``   71,982          8 tracks           within two rows (run 77b)
+``edge_rows_3``   74,426          10 tracks          within three rows
+================  ==============  =================  ==========================
+
+The column at x 979.2 to 986.4 um loses 316 tracks at 15% and at 50%
+alike: a gcell of three tracks would lose one and two, so global routing
+counts two TopMetal1 tracks a gcell wherever the straps leave the layer
+free, three of whose 2.28 um tracks fit in it. A reserve can leave such a
+gcell two tracks or one, nothing between; a share of the layer can only be
+held by leaving the reserve off some gcells. Set as regions over every
+gcell (``edge_rows_0``), the reserve takes more than the layer-wide one
+(66,666 tracks left against 75,156), so region and layer adjustments do
+not count alike at some gcells, such as those beside the straps; the
+probe does not tell which.
+
+**Run 77: one column in three.** ``runs/patches/77.patch`` on commit
+32ffa0b sets the reserve on every third gcell column from the die's west
+edge (14.6% of the layer) and none elsewhere. Run 77 took run 75's tree
+database through the routing stage and the further steps of ``make gds``
+in a scratch copy at 7 threads. Global routing's first route ended 2
+tracks over the reserve, the route after the slew repair 1, and the stage
+with none; detailed routing ended without a violation. The base put
+97,258 um of vertical TopMetal1 over the macros, in 492 nets (413 made by
+repairs), more than run 76 (section 7).
+
+Sign-off's timing before the last repair (``signoff run --only timing``)
+gave setup -0.138 ns and hold +0.044 ns. The miss is the recovery check
+from ``rst_n`` to the front end's sampler synchronizers (12 endpoints, by
+1.611 ns in all), timed by its maximum delay of one period. The reset runs
+from its pad (x 766, y 140 um) to the gate that joins it with the
+falling-edge reset release (``_38365_``, an ``a21o_2``), which global
+placement put at the east margin (x 2249, y 771 um) beside
+``u_fe.u_rst_falling``, and from there back across the chip to the west
+strip. On run 77 the first leg, along the south strip, holds 16 buffers of
+``buf_16`` (1.8 ns), and the path lost 1.29 ns against run 75, where it
+holds +1.152 ns; the second leg is run 75's. The last repair could not
+mend it (its own view -0.332 ns), and the final layout has -0.135 ns of
+setup. Run 77 was not signed off whole.
+
+**Run E6: ECO 1 on run 77.** ECO 1's unchanged stage (``make
+layout-eco1``) wants the base's sign-off parasitics; they were taken from
+``signoff run --only timing`` on run 77's final layout, in place of a
+whole sign-off. The same steps on run 75's final layout (run E4r) repeat
+E4's stage to the count: 70 violations at the start of detailed routing,
+87 start nets changed. On run 77 the stage began detailed routing with 139
+violations, 90 on TopMetal1, and changed 163 start nets, against 87 on run
+75 and 136 on run 76, whose sign-offs counted 133 and 185 nets rerouted
+(at most 150). In a scratch copy of the stage, detailed routing was held
+to its first iteration (``-droute_end_iter 0``): after that iteration's own
+clean-up 15 violations were left, all on TopMetal1 ("more nets than
+tracks"), each between one new net and one of 8 base nets on the same
+track at x 824.5 um, from y 709 to 1265 um over the macros of
+``g_hist[0]`` to ``g_hist[2]``. The new net (``net22394``) runs from the repair buffer
+behind the new LINE_TEST register in the south strip to
+``eco1_line_test_next`` and ``eco1_read_select``. The ECO's new nets run
+from the south strip up the west column, and their first route takes
+tracks that the base's wires hold.
+
+**Run 77b: the reserve off at the macros' edges.** Section 4 found the
+eleven gcells of run 75 at the edges of the west column's macros.
+``runs/patches/77b.patch`` sets the reserve as regions, gcell row by gcell
+row, and leaves it off over each macro's columns within two rows of its
+south and north edges. Run 77b took the tree database through the routing
+stage in a scratch copy at 7 threads: the first route ended 8 tracks over,
+the routes after the repairs 6 and 12, and the stage 11, now at gcells of
+``g_hist[0]``'s macro 17 to 46 um inside its south edge (x 849.6 and
+1051.2 um), where two nets share a column. The overflow moved from the
+edges into the macro, and run 77b was stopped before its GDS.
+
+**What TopMetal1 carries over the macros.** In run 75's final DEF
+(``scripts/tm1_over_macros.py --nets``) the 30 longest nets run 453 to
+675 um over four or five macros: the MBIST sequencer's outputs to the
+collars of a column (address bits, enable and the read, write and mask
+enables, most of them driven by a buffer of the slew repair), nets that
+reach ``a22oi`` gates of the readback in several channels, and
+single nets between a channel and a gate in the south strip. Each collar
+and each readback gate stands in its channel, so each such net comes down
+from TopMetal1 in every channel that it serves.
+
+**Reading.** The ECO's start nets changed rise with the base's TopMetal1
+over the macros: 87 at 89.6 mm (run 75), 136 at 94.1 mm (run 76) and 163
+at 97.3 mm (run 77). Wherever the reserve is lifted over the macros, the
+base's global routing takes the tracks, and the ECO's new nets, whose
+stage routes them without the base's reserve, find them held; where it is
+kept, two of the base's nets in one column over a macro exceed it. Of the
+settings tried, none holds both. Global routing's 11 tracks over the
+reserve on release 1.3's base stay open with this cause.

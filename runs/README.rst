@@ -111,6 +111,10 @@ E4   ECO 1 on run 75             +0.321       0.0          +0.047      n/a      
 75t  GDS, TopMetal1 whole        +0.414       0.0          +0.033      0         0      not kept
 76   GDS, clean checkout         +0.414       0.0          +0.033      0         0      2,248,212
 E5   ECO 1 on run 76             +0.435       0.0          +0.033      n/a       0      2,248,773
+77   GDS, TopMetal1 by columns   -0.135       -1.571       +0.044      0         0      not kept
+E6   ECO 1 stage on run 77       not timed    not timed    not timed   n/a       0      not kept
+E4r  ECO 1 stage on run 75       not timed    not timed    not timed   n/a       0      not kept
+77b  route, TopMetal1 by rows    n/a          n/a          n/a         11        0      n/a
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -199,6 +203,16 @@ rerouted nets (185 of at most 150); commit 561dcc3 gave TopMetal1 its
 reserve back, and run 76 is not a release (record "Whole sign-off runs",
 section 12). Their WNS is the worst of all groups: run 76's is at the
 output port, E5's between registers.
+Runs 77 and 77b set the reserve on TopMetal1 in other ways
+(``runs/patches/77.patch`` and ``77b.patch`` on commit 32ffa0b) and took
+run 75's tree database on in scratch copies at 7 threads, run 77 through
+the steps of ``make gds`` and run 77b through the routing stage (record,
+section 8). Run 77's figures are sign-off's timing of its final layout
+(``signoff run --only timing``), whose miss is the recovery check from
+``rst_n``; it was not signed off whole. Runs E6 and E4r are ECO 1's
+unchanged stage on the final layouts of runs 77 and 75 with the
+parasitics of that timing run; their DRC count is the stage's detailed
+routing's.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.

@@ -9,6 +9,15 @@
 #   flow         none: the flow's settings as they stand
 #   tm1_whole    TopMetal1 keeps nothing back (commit d4e4be7, layout run 76)
 #   untimed      the route goes without timing (-critical_nets_percentage 0)
+#   column_15    TopMetal1 keeps nothing back but 15% of one column of
+#   column_50    gcells (x 979.2 to 986.4 um, the die's height), or 50%:
+#                what the resource table loses tells the tracks a gcell
+#                holds there
+#   columns_K_P  TopMetal1's reserve of 15% on every K-th column of gcells
+#                from column P, none elsewhere (layout run 77: 3 and 0)
+#   edge_rows_B  TopMetal1's reserve of 15% set gcell row by gcell row, and
+#                left off over each macro's columns within B rows of its
+#                south and north edges (layout run 77b: 2)
 #
 # It prints global routing's resource table and its overflow at the end of
 # the first full route, before the stage's repairs and their incremental
@@ -33,12 +42,76 @@ source [file join [file dirname [file normalize [info script]]] .. flow route_pr
 
 set variant $::env(PROBE_VARIANT)
 set extra {}
-switch -- $variant {
-  flow      {}
-  tm1_whole { set_global_routing_layer_adjustment TopMetal1 0 }
-  untimed   { set extra {-critical_nets_percentage 0} }
-  default   { error "grt_probe: unknown PROBE_VARIANT '$variant'" }
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double($dbu)}]
+set die_h [expr {[$die yMax] / double($dbu)}]
+# Global routing's gcell: 15 pitches of the lowest routing layer's tracks.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)]]
+set gcell [expr {15 * [lindex [$grid getGridPatternX 0] 2] / double($dbu)}]
+set nx [expr {int(ceil($die_w / $gcell))}]
+set ny [expr {int(ceil($die_h / $gcell))}]
+
+# A region adjustment on the gcells from column i0 to i1 of row span j0..j1,
+# kept 0.1 um inside their edges so that no neighbour is touched.
+proc tm1_region {i0 i1 j0 j1 share} {
+  global gcell die_w die_h
+  set_global_routing_region_adjustment \
+    [list [expr {$i0 * $gcell + 0.1}] [expr {$j0 * $gcell + 0.1}] \
+          [expr {min(($i1 + 1) * $gcell - 0.1, $die_w - 0.1)}] \
+          [expr {min(($j1 + 1) * $gcell - 0.1, $die_h - 0.1)}]] \
+    -layer TopMetal1 -adjustment $share
 }
+
+switch -regexp -matchvar match -- $variant {
+  {^flow$}      {}
+  {^tm1_whole$} { set_global_routing_layer_adjustment TopMetal1 0 }
+  {^untimed$}   { set extra {-critical_nets_percentage 0} }
+  {^column_(15|50)$} {
+    set_global_routing_layer_adjustment TopMetal1 0
+    set column [expr {int(979.2 / $gcell + 0.5)}]
+    tm1_region $column $column 0 [expr {$ny - 1}] [expr {[lindex $match 1] / 100.0}]
+  }
+  {^columns_(\d+)_(\d+)$} {
+    set_global_routing_layer_adjustment TopMetal1 0
+    # whole gcell columns only, as layout run 77's patch
+    set whole [expr {int($die_w / $gcell)}]
+    for {set i [lindex $match 2]} {$i < $whole} {incr i [lindex $match 1]} {
+      tm1_region $i $i 0 [expr {$ny - 1}] 0.15
+    }
+  }
+  {^edge_rows_(\d+)$} {
+    set_global_routing_layer_adjustment TopMetal1 0
+    set band [lindex $match 1]
+    array set open {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set i0 [expr {int(floor([$box xMin] / double($dbu) / $gcell))}]
+      set i1 [expr {int(floor(([$box xMax] / double($dbu) - 0.001) / $gcell))}]
+      foreach edge [list [$box yMin] [$box yMax]] {
+        set row [expr {int(floor($edge / double($dbu) / $gcell))}]
+        for {set j [expr {$row - $band}]} {$j <= $row + $band} {incr j} {
+          for {set i $i0} {$i <= $i1} {incr i} { set open($i,$j) 1 }
+        }
+      }
+    }
+    for {set j 0} {$j < $ny} {incr j} {
+      set start -1
+      for {set i 0} {$i <= $nx} {incr i} {
+        set reserved [expr {$i < $nx && ![info exists open($i,$j)]}]
+        if {$reserved && $start < 0} { set start $i }
+        if {!$reserved && $start >= 0} {
+          tm1_region $start [expr {$i - 1}] $j $j 0.15
+          set start -1
+        }
+      }
+    }
+  }
+  default { error "grt_probe: unknown PROBE_VARIANT '$variant'" }
+}
+puts [format "PROBE gcell %.2f um, %d by %d" $gcell $nx $ny]
 
 pin_access
 global_route -congestion_iterations 100 -allow_congestion -verbose {*}$extra
