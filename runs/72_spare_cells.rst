@@ -532,6 +532,10 @@ Variant           TopMetal1       First route ends   Setting
                                                      row of a macro's edge
 ``edge_rows_2``   71,982          8 tracks           within two rows (run 77b)
 ``edge_rows_3``   74,426          10 tracks          within three rows
+``blocked_3``     96,504          183 tracks         no reserve; every third
+                                                     track over the macros
+                                                     blocked
+``blocked_4``     96,532          217 tracks         every fourth blocked
 ================  ==============  =================  ==========================
 
 The column at x 979.2 to 986.4 um loses 316 tracks at 15% and at 50%
@@ -543,7 +547,12 @@ held by leaving the reserve off some gcells. Set as regions over every
 gcell (``edge_rows_0``), the reserve takes more than the layer-wide one
 (66,666 tracks left against 75,156), so region and layer adjustments do
 not count alike at some gcells, such as those beside the straps; the
-probe does not tell which.
+probe does not tell which. An obstruction of TopMetal1's width on one
+track in three or in four over the macros (``blocked_3``, ``blocked_4``),
+which the detailed router would also keep free for a later change, costs
+global routing nearly all of the gcell column it stands in (about 30,000
+of its tracks for 1,333 or 1,001 obstructions) and ends the first route
+far over; it was not taken further.
 
 **Run 77: one column in three.** ``runs/patches/77.patch`` on commit
 32ffa0b sets the reserve on every third gcell column from the die's west

@@ -18,6 +18,9 @@
 #   edge_rows_B  TopMetal1's reserve of 15% set gcell row by gcell row, and
 #                left off over each macro's columns within B rows of its
 #                south and north edges (layout run 77b: 2)
+#   blocked_K    no reserve on TopMetal1, but an obstruction of the layer's
+#                width on every K-th TopMetal1 track over each macro, from
+#                the second: tracks held free for later changes
 #
 # It prints global routing's resource table and its overflow at the end of
 # the first full route, before the stage's repairs and their incremental
@@ -108,6 +111,29 @@ switch -regexp -matchvar match -- $variant {
         }
       }
     }
+  }
+  {^blocked_(\d+)$} {
+    set_global_routing_layer_adjustment TopMetal1 0
+    set layer [[ord::get_db_tech] findLayer TopMetal1]
+    set half [expr {[$layer getWidth] / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set blocked 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set k 0
+      foreach x $tracks {
+        if {$x - $half >= [$box xMin] && $x + $half <= [$box xMax]} {
+          if {$k % [lindex $match 1] == 1} {
+            odb::dbObstruction_create $block $layer [expr {$x - $half}] [$box yMin] \
+              [expr {$x + $half}] [$box yMax]
+            incr blocked
+          }
+          incr k
+        }
+      }
+    }
+    puts "PROBE $blocked TopMetal1 tracks blocked over the macros"
   }
   default { error "grt_probe: unknown PROBE_VARIANT '$variant'" }
 }
