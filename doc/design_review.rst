@@ -405,7 +405,10 @@ covers it.
        three (layout run 77) closed global routing, but ECO 1's stage on
        it changed 163 start nets (87 on layout run 75); the reserve lifted
        at the macros' edges (layout run 77b) moved the overflow into the
-       macros. Fewer base nets over the macros is the next step.
+       macros. With the reserve there are at most 56 vertical tracks
+       across a macro, and 51 to 55 base nets cross each of the west
+       column's five lower macros: fewer crossings of the west column,
+       or more TopMetal1 between its straps, is the next step.
      - ``make grt-probe``, layout runs 75t, 76, E5, 77, E6 and 77b,
        ``make congestion``
    * - E1

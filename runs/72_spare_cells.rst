@@ -522,6 +522,8 @@ Variant           TopMetal1       First route ends   Setting
 ``tm1_whole``     126,205         1 track            none (run 76)
 ``column_15``     125,889         not read           15% on one gcell column
 ``column_50``     125,889         not read           50% on the same column
+``row_15``        126,149         not read           15% on one gcell row
+                                                     across ``g_hist[0]``
 ``columns_2_0``   96,494          11 tracks          15% on every second column
 ``columns_3_0``   107,772         2 tracks           15% on every third column
 ``columns_3_1``   105,681         7 tracks           the same from column 1
@@ -617,6 +619,32 @@ reach ``a22oi`` gates of the readback in several channels, and
 single nets between a channel and a gate in the south strip. Each collar
 and each readback gate stands in its channel, so each such net comes down
 from TopMetal1 in every channel that it serves.
+
+**Demand against capacity.** ``row_15`` (``make grt-probe``, as above) takes one
+track from each gcell column that holds TopMetal1 along one gcell row
+across ``g_hist[0]``'s macro, and the layer loses 56 tracks: of the 97
+gcell columns across a macro, 56 hold TopMetal1 between the straps, so
+global routing has at most 56 vertical tracks across a macro with the
+reserve and at most 112 without it.
+``scripts/tm1_over_macros.py --macros`` counts, on a final DEF, the nets
+whose TopMetal1 crosses each macro from edge to edge:
+
+=============  =========  =========  =========  =========  =========  =========
+Layout run     g_hist[0]  g_hist[1]  g_hist[2]  g_hist[3]  g_hist[4]  g_hist[5]
+=============  =========  =========  =========  =========  =========  =========
+71             57         54         53         55         53         54
+75             55         53         51         53         55         33
+=============  =========  =========  =========  =========  =========  =========
+
+The east column's macros (``g_hist[6]`` to ``g_hist[11]``) are crossed by
+26 to 52 nets on run 75. Across the five lower macros of the west column
+the base's crossings fill 51 to 55 of the at most 56 tracks that the
+reserve leaves, before the nets that end over a macro's edge or jog between
+columns; the west column's TopMetal1 is full with the reserve on release
+1.2's base already. Any setting of the
+reserve trades the base's tracks there against the ECO's; more room needs
+fewer crossings of the west column or more TopMetal1 between its straps,
+which the floorplan, grid and RTL of this release hold fixed.
 
 **Reading.** The ECO's start nets changed rise with the base's TopMetal1
 over the macros: 87 at 89.6 mm (run 75), 136 at 94.1 mm (run 76) and 163

@@ -13,6 +13,9 @@
 #   column_50    gcells (x 979.2 to 986.4 um, the die's height), or 50%:
 #                what the resource table loses tells the tracks a gcell
 #                holds there
+#   row_15       TopMetal1 keeps nothing back but 15% of one row of gcells
+#                across g_hist[0]'s macro: what the resource table loses
+#                is the number of gcell columns there that hold TopMetal1
 #   columns_K_P  TopMetal1's reserve of 15% on every K-th column of gcells
 #                from column P, none elsewhere (layout run 77: 3 and 0)
 #   edge_rows_B  TopMetal1's reserve of 15% set gcell row by gcell row, and
@@ -75,6 +78,15 @@ switch -regexp -matchvar match -- $variant {
     set_global_routing_layer_adjustment TopMetal1 0
     set column [expr {int(979.2 / $gcell + 0.5)}]
     tm1_region $column $column 0 [expr {$ny - 1}] [expr {[lindex $match 1] / 100.0}]
+  }
+  {^row_15$} {
+    set_global_routing_layer_adjustment TopMetal1 0
+    set box [[$block findInst {g_hist[0].u_hist.u_sram.u_macro}] getBBox]
+    set i0 [expr {int(ceil([$box xMin] / double($dbu) / $gcell))}]
+    set i1 [expr {int(floor([$box xMax] / double($dbu) / $gcell)) - 1}]
+    set row [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $gcell)}]
+    tm1_region $i0 $i1 $row $row 0.15
+    puts "PROBE row $row, gcell columns $i0 to $i1 ([expr {$i1 - $i0 + 1}])"
   }
   {^columns_(\d+)_(\d+)$} {
     set_global_routing_layer_adjustment TopMetal1 0

@@ -10,7 +10,11 @@ question of the record "Runs 72 to 74: spare cells, the data-net slew limit
 and the full rule deck", section 7: whose wires take TopMetal1's tracks over
 the macros.
 
-    python3 scripts/tm1_over_macros.py DEF [--nets OUT.tsv]
+    python3 scripts/tm1_over_macros.py DEF [--nets OUT.tsv] [--macros]
+
+With --macros it also prints, for each macro, the vertical TopMetal1 wire
+over it divided by its height (the tracks in use across it, on average)
+and the nets whose TopMetal1 crosses it from edge to edge.
 
 It stops with exit 1 when the DEF has no units, no macro or no NETS
 section, or when a routed TopMetal1 point cannot be read.
@@ -33,6 +37,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('def_file')
     parser.add_argument('--nets', help='per-net table to write (name, um)')
+    parser.add_argument('--macros', action='store_true',
+                        help='print the wire over each macro and the nets crossing it')
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -45,18 +51,22 @@ def main():
 
     components = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
     macros = []
+    names = []
     pattern = (r'- (\S+) ' + MACRO +
                r' \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (N|FN|S|FS)\b')
     for match in re.finditer(pattern, components):
         x, y = int(match.group(2)), int(match.group(3))
         macros.append((x, y, x + round(MACRO_SIZE_UM[0] * dbu),
                        y + round(MACRO_SIZE_UM[1] * dbu)))
+        names.append(match.group(1))
     if not macros:
         fail(f'no placed {MACRO} in COMPONENTS')
 
     nets = text[text.index('\nNETS'):text.index('END NETS')]
     point = re.compile(r'\( (\S+) (\S+)(?: \S+)? \)')
     over = {}
+    per_macro = [0.0] * len(macros)
+    spans = [dict() for _ in macros]   # net -> covered y intervals
     for statement in nets.split(';'):
         name = re.search(r'^\s*- (\S+)', statement)
         if not name:
@@ -74,11 +84,14 @@ def main():
                     fail(f'unreadable point ( {xs} {ys} ) on net {name.group(1)}')
                 if last is not None and x == last[0] and y != last[1]:
                     y0, y1 = sorted((last[1], y))
-                    for mx0, my0, mx1, my1 in macros:
+                    for index, (mx0, my0, mx1, my1) in enumerate(macros):
                         if mx0 <= x <= mx1:
                             length = min(y1, my1) - max(y0, my0)
                             if length > 0:
                                 over[name.group(1)] = over.get(name.group(1), 0.0) + length / dbu
+                                per_macro[index] += length / dbu
+                                spans[index].setdefault(name.group(1), []).append(
+                                    (max(y0, my0), min(y1, my1)))
                 last = (x, y)
 
     repair = {n: v for n, v in over.items() if re.fullmatch(r'net\d+', n)}
@@ -88,6 +101,23 @@ def main():
     print(f'TM1 nets over macros {len(over)}, {sum(over.values()):.0f} um of vertical TopMetal1')
     print(f'TM1 nets made by repairs {len(repair)}, {sum(repair.values()):.0f} um')
     print(f'TM1 nets named by synthesis {len(named)}, {sum(named.values()):.0f} um')
+    if args.macros:
+        for index, (mx0, my0, mx1, my1) in sorted(enumerate(macros),
+                                                  key=lambda item: (item[1][0], item[1][1])):
+            height = (my1 - my0) / dbu
+            crossing = 0
+            for intervals in spans[index].values():
+                covered = 0
+                reach = my0
+                for low, high in sorted(intervals):
+                    if high > reach:
+                        covered += high - max(low, reach)
+                        reach = high
+                if covered >= 0.95 * (my1 - my0):
+                    crossing += 1
+            print(f'TM1 macro {names[index]} at ({mx0 / dbu:.1f}, {my0 / dbu:.1f}): '
+                  f'{per_macro[index] / height:.1f} tracks in use on average, '
+                  f'{crossing} nets from edge to edge')
     if args.nets:
         with open(args.nets, 'w') as out:
             for net, length in sorted(over.items(), key=lambda item: -item[1]):
