@@ -505,9 +505,10 @@ on a DEF cut short before its COMPONENTS section.
 Section 7 left open how a reserve on TopMetal1 could keep room for a
 metal-only change without rounding the capacity over the macros down to
 one. This section reads how global routing counts the layer, tries two
-other ways to set the reserve (layout runs 77 and 77b), and times ECO 1's
-unchanged stage on run 77 (run E6). Neither was taken; the flow keeps the
-layer-wide reserve of commit 561dcc3.
+other ways to set the reserve (layout runs 77 and 77b), times ECO 1's
+unchanged stage on run 77 (run E6), and tries one placement change that
+should lead fewer nets across the west column (run 78). None was taken;
+the flow keeps the layer-wide reserve of commit 561dcc3.
 
 **How global routing counts TopMetal1.** Its log gives the layer a
 line-to-via pitch of 3.21 um. ``make grt-probe`` with the variants of
@@ -645,6 +646,30 @@ columns; the west column's TopMetal1 is full with the reserve on release
 reserve trades the base's tracks there against the ECO's; more room needs
 fewer crossings of the west column or more TopMetal1 between its straps,
 which the floorplan, grid and RTL of this release hold fixed.
+
+**Run 78: the readback's combining gates in a channel.** The readback
+multiplexer's first gates (``a22oi``) stand with their engines, and the
+gates that combine the bits of several channels stood in the south strip,
+so that each channel sent its bits out of the array. ``runs/patches/78.patch``
+on commit 328a2d8 puts each gate whose inputs all come from readback gates
+of two or more channels into the channel nearest the south strip among
+them (82 cells), with the layer-wide reserve kept. Run 78 took the layout
+from the floorplan through the steps of ``make gds`` in a scratch copy at
+7 threads. Global routing ended its first route 15 tracks over, the route
+after the slew repair 20 and the stage 7, all vertical, at the south edge
+of ``g_hist[3]``'s macro and the north edge of ``g_hist[4]``'s;
+detailed routing ended without a violation. Sign-off's timing of its
+final layout gave setup +0.426 ns and hold +0.025 ns. But the crossings of
+the west column did not fall (56, 62, 59, 49 and 50 nets across
+``g_hist[0]`` to ``g_hist[4]``, against 55, 53, 51, 53 and 55 on run 75),
+and the base put 95,038 um of vertical TopMetal1 over the macros against
+89,565: the channels' bits now climb to the lowest channel over the
+macros, where before many went down the west strip. The 7 tracks are the
+spread of global routing between layouts, not a cause removed, and run 78
+was not taken. ECO 1's unchanged stage on it (run E7) stopped with an
+error where it takes off the wires of the nets that it changed
+(``dbWire_destroy`` given a net without wires); this was not followed
+further and stays listed as a weakness of the stage.
 
 **Reading.** The ECO's start nets changed rise with the base's TopMetal1
 over the macros: 87 at 89.6 mm (run 75), 136 at 94.1 mm (run 76) and 163

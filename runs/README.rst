@@ -115,6 +115,8 @@ E5   ECO 1 on run 76             +0.435       0.0          +0.033      n/a      
 E6   ECO 1 stage on run 77       not timed    not timed    not timed   n/a       0      not kept
 E4r  ECO 1 stage on run 75       not timed    not timed    not timed   n/a       0      not kept
 77b  route, TopMetal1 by rows    n/a          n/a          n/a         11        0      n/a
+78   GDS, readback gates moved   +0.426       0.0          +0.025      7         0      not kept
+E7   ECO 1 stage on run 78       stage error  n/a          n/a         n/a       n/a    n/a
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -212,7 +214,11 @@ section 8). Run 77's figures are sign-off's timing of its final layout
 ``rst_n``; it was not signed off whole. Runs E6 and E4r are ECO 1's
 unchanged stage on the final layouts of runs 77 and 75 with the
 parasitics of that timing run; their DRC count is the stage's detailed
-routing's.
+routing's. Run 78 (``runs/patches/78.patch`` on commit 328a2d8) moved
+the readback's combining gates into a channel and took the layout from
+the floorplan through ``make gds`` in a scratch copy; its figures are
+sign-off's timing of its final layout, and ECO 1's stage on it (E7)
+stopped with an error (record, section 8).
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
