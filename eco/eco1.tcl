@@ -750,8 +750,13 @@ foreach inst $new_cells {
     }
   }
 }
+# The stage's slew repair may already have taken off the wires of a net
+# that it buffered, a chain end's among them (layout run 78); such a net is
+# routed again whole all the same.
 foreach net $touched {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 utl::info FLW 842 "Wires taken off [llength $touched] start nets."
 
