@@ -666,10 +666,15 @@ and the base put 95,038 um of vertical TopMetal1 over the macros against
 89,565: the channels' bits now climb to the lowest channel over the
 macros, where before many went down the west strip. The 7 tracks are the
 spread of global routing between layouts, not a cause removed, and run 78
-was not taken. ECO 1's unchanged stage on it (run E7) stopped with an
-error where it takes off the wires of the nets that it changed
-(``dbWire_destroy`` given a net without wires); this was not followed
-further and stays listed as a weakness of the stage.
+was not taken. ECO 1's stage on it (run E7) first stopped with an error
+where it takes off the wires of the nets that it changed: on run 78 it
+continues scan chain 0 rather than chain 2, behind
+``g_hist[6].u_hist.u_collar.b_data_q[31]``, and its own slew repair had
+already taken off that net's wires when it buffered it. The stage
+(``eco/eco1.tcl``) now takes off only the wires that are there; on run 75's
+final layout the stage then repeats E4 to the count (47 nets taken off, 44
+cells added, 87 start nets changed), and on run 78 it added 46 cells,
+began detailed routing with 11 violations and changed 53 start nets.
 
 **Reading.** The ECO's start nets changed rise with the base's TopMetal1
 over the macros: 87 at 89.6 mm (run 75), 136 at 94.1 mm (run 76) and 163

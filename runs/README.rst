@@ -116,7 +116,7 @@ E6   ECO 1 stage on run 77       not timed    not timed    not timed   n/a      
 E4r  ECO 1 stage on run 75       not timed    not timed    not timed   n/a       0      not kept
 77b  route, TopMetal1 by rows    n/a          n/a          n/a         11        0      n/a
 78   GDS, readback gates moved   +0.426       0.0          +0.025      7         0      not kept
-E7   ECO 1 stage on run 78       stage error  n/a          n/a         n/a       n/a    n/a
+E7   ECO 1 stage on run 78       not timed    not timed    not timed   n/a       0      not kept
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -217,8 +217,11 @@ parasitics of that timing run; their DRC count is the stage's detailed
 routing's. Run 78 (``runs/patches/78.patch`` on commit 328a2d8) moved
 the readback's combining gates into a channel and took the layout from
 the floorplan through ``make gds`` in a scratch copy; its figures are
-sign-off's timing of its final layout, and ECO 1's stage on it (E7)
-stopped with an error (record, section 8).
+sign-off's timing of its final layout. ECO 1's stage on it (E7) first
+stopped with an error, which the stage's guard on wires that its own
+repair took off now avoids; E7's count is from the guarded stage, and run
+E4r gave the same count with the stage before and after the guard (record,
+section 8).
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
