@@ -529,10 +529,10 @@ Variant           TopMetal1       First route ends   Setting
 ``columns_3_0``   107,772         2 tracks           15% on every third column
 ``columns_3_1``   105,681         7 tracks           the same from column 1
 ``columns_4_0``   111,296         4 tracks           15% on every fourth column
-``edge_rows_0``   66,666          26 tracks          15% on every gcell, as
-                                                     regions
-``edge_rows_1``   69,546          19 tracks          the same, none within one
-                                                     row of a macro's edge
+``edge_rows_0``   66,666          26 tracks          15% as regions, none on
+                                                     the row of a macro's edge
+``edge_rows_1``   69,546          19 tracks          none within one row of
+                                                     it
 ``edge_rows_2``   71,982          8 tracks           within two rows (run 77b)
 ``edge_rows_3``   74,426          10 tracks          within three rows
 ``blocked_3``     96,504          183 tracks         no reserve; every third
@@ -547,8 +547,9 @@ counts two TopMetal1 tracks a gcell wherever the straps leave the layer
 free, three of whose 2.28 um tracks fit in it. A reserve can leave such a
 gcell two tracks or one, nothing between; a share of the layer can only be
 held by leaving the reserve off some gcells. Set as regions over every
-gcell (``edge_rows_0``), the reserve takes more than the layer-wide one
-(66,666 tracks left against 75,156), so region and layer adjustments do
+gcell but the rows that hold a macro's edge (``edge_rows_0``), the reserve
+still takes more than the layer-wide one (66,666 tracks left against
+75,156), so region and layer adjustments do
 not count alike at some gcells, such as those beside the straps; the
 probe does not tell which. An obstruction of TopMetal1's width on one
 track in three or in four over the macros (``blocked_3``, ``blocked_4``),
