@@ -408,9 +408,12 @@ covers it.
        macros. With the reserve there are at most 56 vertical tracks
        across a macro, and 51 to 55 base nets cross each of the west
        column's five lower macros: fewer crossings of the west column,
-       or more TopMetal1 between its straps, is the next step.
-     - ``make grt-probe``, layout runs 75t, 76, E5, 77, E6 and 77b,
-       ``make congestion``
+       or more TopMetal1 between its straps, is the next step. Leading the
+       nets to the column gap by placement moved the crossings to the east
+       column (layout run 79) or overflowed the gap by thousands of tracks
+       (layout run 79b).
+     - ``make grt-probe``, layout runs 75t, 76, E5, 77, E6, 77b, 78, 79
+       and 79b, ``make congestion``
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so

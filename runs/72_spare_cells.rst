@@ -21,7 +21,9 @@ commit d4e4be7 built layout run 76 so; its base closed global routing,
 but ECO 1 on it (run E5) moved more nets than its goal allows, and commit
 561dcc3 gave the reserve back. Section 8 tries two ways to set the reserve
 on TopMetal1 other than layer-wide (runs 77 and 77b, ECO 1's stage on run
-77 as run E6); neither was taken.
+77 as run E6) and one placement of the readback's gates (run 78); none was
+taken. Section 9 leads the array's nets to the column gap by placement
+(runs 79 and 79b); neither was taken.
 
 1. Extra rules on release 1.2
 -----------------------------
@@ -685,3 +687,90 @@ stage routes them without the base's reserve, find them held; where it is
 kept, two of the base's nets in one column over a macro exceed it. Of the
 settings tried, none holds both. Global routing's 11 tracks over the
 reserve on release 1.3's base stay open with this cause.
+
+
+9. Leading the array's nets through the column gap
+--------------------------------------------------
+
+Section 4 named two next steps that had not been tried: leading the nets
+that cross the west column through the column gap, and keeping their
+ends on the side where the other end lies. The gap between the two macro
+columns (x 1412.8 to 1522.6 um) holds no macro, so Metal2 and Metal4 run
+vertically there beside TopMetal1; the soft blockage keeps placed logic
+out of it. Runs 79 and 79b took the layout from the floorplan through the
+routing stage in a scratch copy of commit 41afb79 at 7 threads, with
+``runs/patches/79.patch`` applied. The patch adds two guides to
+``flow/placement_guides.tcl``, each switched on by a setting:
+
+* ``ENGINE_PORT_DENSITY``: each engine of the west column puts the cells
+  that drive or take a net of another unit (the south strip's registers
+  and MBIST sequencer, another channel's engines, or logic that belongs to
+  no unit, such as the readback's combining gates) into a box of its own
+  at its channel's gap end, sized for that density. With
+  ``ENGINE_PORT_BOTH`` the east column's engines do the same at their
+  channel's west end, which also faces the gap.
+* ``CONTROL_HUB``: the south strip's cells and the cells of no unit that
+  touch those port cells go into a box at the foot of the gap, reaching
+  the given width beyond either side of it.
+
+**Run 79: the west column's ends at the gap** (``ENGINE_PORT_DENSITY=0.5``).
+The six engines put 37 to 152 cells each into boxes 50 to 137 um wide.
+Global routing ended its first route 24 tracks over the reserve and the
+stage 22; ``make congestion`` counts 3 gcells over the macros, 13 in the
+channels (12 horizontal, at the port boxes, such as 23 nets on 22 tracks
+at x 1324.8 um, y 921.6 um), 1 in the south strip and 5 in the west strip.
+Detailed routing ended without a violation. On its routed DEF,
+``scripts/tm1_over_macros.py --macros`` counts the nets whose TopMetal1
+crosses each macro from edge to edge:
+
+==============  ======  ======  ==========
+Macro           Run 75  Run 79  Column
+==============  ======  ======  ==========
+``g_hist[0]``   55      49      west
+``g_hist[1]``   53      49      west
+``g_hist[2]``   51      51      west
+``g_hist[3]``   53      43      west
+``g_hist[4]``   55      46      west
+``g_hist[5]``   33      40      west
+``g_hist[6]``   41      54      east
+``g_hist[7]``   51      59      east
+``g_hist[8]``   52      60      east
+``g_hist[9]``   41      49      east
+``g_hist[10]``  45      50      east
+``g_hist[11]``  26      39      east
+==============  ======  ======  ==========
+
+The west column's crossings fell by 0 to 10 on its five lower macros, the
+east column's rose by 5 to 13, and TopMetal1 over the macros grew to
+95,426 um in 553 nets (run 75: 89,565 um in 441). Of the 142 nets that
+still cross the west column's lower macros, those that reach the south
+strip end there at the registers and the readback's combining gates,
+which global placement left at x 750 to 1200 um under the west column; the
+slew repair's buffers stand on the straight line between the two ends. The
+capture flags of the MBIST fail signals of engines 9 to 11 and of the
+derandomizer (``u_regs.mbist_fail_arrived``), for example, are driven
+through buffers at x 1100 to 1160 um in the channel between ``g_hist[2]``
+and ``g_hist[3]``, so each of those flags crosses the west column's three
+lowest macros.
+
+**Run 79b: both columns' ends at the gap and the south strip's at its
+foot** (``ENGINE_PORT_DENSITY=0.4``, ``ENGINE_PORT_BOTH=1``,
+``CONTROL_HUB=150``). The twelve engines put 37 to 152 cells each at their
+gap ends, and 746 cells of the south strip and of no unit went into the
+box at the gap's foot (x 1262.8 to 1672.6 um, y 370.4 to 700.6 um). Global
+routing's first route ended 35,475 tracks over and the stage 5,397 tracks
+over in 3,936 gcells, at the channels' gap ends and in the gap (such as
+x 1497.6 to 1519.2 um, y 1670.4 um). Detailed routing ran for 29 minutes,
+ended with 2,165 violations, and the flow's extraction then refused the
+layout (RCX-0577, 887 faults); the run was stopped there.
+
+**Reading.** The gap and the channels' ends beside it cannot carry the
+array's traffic: with every engine's outside nets led there (run 79b) both
+overflow by thousands of tracks, and with one column's led there (run 79)
+the other ends in the south strip pull the routes back over the macros
+and the crossings move to the east column. Neither run was taken, and
+neither went on to its GDS. The runs agree with section 8's reading: the
+nets that the array sends to the south strip and along its columns need
+the TopMetal1 that they hold over the macros, and more room there needs
+fewer such nets (the RTL or the floorplan) or more TopMetal1 between the
+straps (the grid), which this release holds fixed.

@@ -117,6 +117,8 @@ E4r  ECO 1 stage on run 75       not timed    not timed    not timed   n/a      
 77b  route, TopMetal1 by rows    n/a          n/a          n/a         11        0      n/a
 78   GDS, readback gates moved   +0.426       0.0          +0.025      7         0      not kept
 E7   ECO 1 stage on run 78       not timed    not timed    not timed   n/a       0      not kept
+79   route, ends at the gap      not timed    not timed    not timed   22        0      not kept
+79b  route, ends and hub at gap  not timed    not timed    not timed   5,397     2,165  not kept
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -222,6 +224,13 @@ stopped with an error, which the stage's guard on wires that its own
 repair took off now avoids; E7's count is from the guarded stage, and run
 E4r gave the same count with the stage before and after the guard (record,
 section 8).
+Runs 79 and 79b (``runs/patches/79.patch`` on commit 41afb79) put the
+engines' cells with nets to other units at their channels' gap ends, and
+run 79b the south strip's cells that touch them at the gap's foot as well;
+both took the layout from the floorplan through the routing stage in a
+scratch copy at 7 threads (record, section 9). Run 79b's DRC count is that
+of its detailed routing's last iteration, after which the flow's
+extraction refused the layout.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
