@@ -63,7 +63,7 @@ proc mbist_origin {net} {
     }
     set net [$input getNet]
   }
-  utl::error FLW 791 "No driver found behind 64 buffers of net [$net getName]."
+  utl::error FLW 786 "No driver found behind 64 buffers of net [$net getName]."
 }
 
 set mbist_nets {}
@@ -77,10 +77,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {[llength $mbist_nets] == 0} {
-  utl::error FLW 792 "No net of the MBIST sequencer or of a collar's fail flag found."
+  utl::error FLW 787 "No net of the MBIST sequencer or of a collar's fail flag found."
 }
 set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$::env(MBIST_TOP_LAYER) [get_nets $mbist_nets]
-utl::info FLW 790 "[llength $mbist_nets] MBIST nets kept to $::env(MIN_ROUTING_LAYER) to $::env(MBIST_TOP_LAYER)."
+utl::info FLW 785 "[llength $mbist_nets] MBIST nets kept to $::env(MIN_ROUTING_LAYER) to $::env(MBIST_TOP_LAYER)."
 
 # Each port net joins its bond pad to the pad cell by abutment. Global
 # routing would still lead it across the pad cells, where no track is free,
