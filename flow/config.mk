@@ -149,7 +149,6 @@ export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 # extracted wires after detailed routing, with margins for sign-off's
 # maximum RC.
 export PRE_GLOBAL_ROUTE_TCL         = $(LAYOUT_DIR)/route_pre.tcl
-export MBIST_TOP_LAYER              = Metal5
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL         = $(LAYOUT_DIR)/decap.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

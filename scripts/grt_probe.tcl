@@ -44,7 +44,6 @@ set_propagated_clock [all_clocks]
 
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
-set ::env(MBIST_TOP_LAYER) Metal5   ;# as flow/config.mk
 source [file join [file dirname [file normalize [info script]]] .. flow route_pre.tcl]
 
 set variant $::env(PROBE_VARIANT)

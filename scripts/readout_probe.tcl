@@ -40,7 +40,6 @@ if {[info exists ::env(PROBE_SPEF_slow)] || [info exists ::env(PROBE_SPEF_fast)]
   source $platform/setRC.tcl
   set ::env(MIN_ROUTING_LAYER) Metal2
   set ::env(MAX_ROUTING_LAYER) TopMetal1
-  set ::env(MBIST_TOP_LAYER) Metal5   ;# as flow/config.mk
   source [file join [file dirname [file normalize [info script]]] .. flow route_pre.tcl]
   global_route -allow_congestion
   estimate_parasitics -global_routing
