@@ -411,9 +411,11 @@ covers it.
        or more TopMetal1 between its straps, is the next step. Leading the
        nets to the column gap by placement moved the crossings to the east
        column (layout run 79) or overflowed the gap by thousands of tracks
-       (layout run 79b).
-     - ``make grt-probe``, layout runs 75t, 76, E5, 77, E6, 77b, 78, 79
-       and 79b, ``make congestion``
+       (layout run 79b). The MBIST nets held below TopMetal1 ended global
+       routing 4 tracks over (layout runs 80 and 81), but ECO 1 on that
+       base rerouted 167 nets (run E8), so the change was taken back.
+     - ``make grt-probe``, layout runs 75t, 76, E5, 77, E6, 77b, 78, 79,
+       79b, 80, E8 and 81, ``make congestion``
    * - E1
      - A new flip-flop appended to a chain makes it 1,229 flops long, while
        the final-netlist scan shift read the chain report of placement, so

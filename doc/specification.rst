@@ -973,7 +973,10 @@ single TopMetal1 tracks over the macros, where global routing counts two
 tracks a gcell and the 15% reserve, taken in whole tracks, leaves one.
 Without that reserve layout run 76 ended global routing with no overflow,
 but ECO 1 on it moved 185 nets, over its goal of 150, so TopMetal1 keeps
-its reserve (same record, sections 7 and 8). The routed core
+its reserve (same record, sections 7 and 8). Holding the MBIST nets below
+TopMetal1 ended it 4 tracks over (layout run 81), but ECO 1 on that base
+rerouted 167 nets, and the MBIST nets stay free to use TopMetal1 (same
+record, section 10). The routed core
 utilization of layout run 69 is 56.0% without the decap and filler cells,
 and 55.9% in layout run 71. The sign-off command's own figure, which
 counts differently, is 56.1% for layout run 71 and 57.2% for layout runs 74

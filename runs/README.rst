@@ -119,6 +119,11 @@ E4r  ECO 1 stage on run 75       not timed    not timed    not timed   n/a      
 E7   ECO 1 stage on run 78       not timed    not timed    not timed   n/a       0      not kept
 79   route, ends at the gap      not timed    not timed    not timed   22        0      not kept
 79b  route, ends and hub at gap  not timed    not timed    not timed   5,397     2,165  not kept
+80   GDS, MBIST nets below TM1   +0.432       0.0          +0.047      4         0      not kept
+E8   ECO 1 stage on run 80       not timed    not timed    not timed   n/a       0      not kept
+80d  route, host nets below TM1  n/a          n/a          n/a         11        0      n/a
+81   GDS, release run stopped    +0.432       0.0          +0.047      4         0      not kept
+E9   ECO 1 stage on run 81       not timed    not timed    not timed   n/a       0      not kept
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -231,6 +236,18 @@ both took the layout from the floorplan through the routing stage in a
 scratch copy at 7 threads (record, section 9). Run 79b's DRC count is that
 of its detailed routing's last iteration, after which the flow's
 extraction refused the layout.
+Run 80 (``runs/patches/80.patch``, commits de427d3 and 2a6b93b) held the
+MBIST sequencer's nets and the collars' fail flags below TopMetal1 and took
+run 75's tree database through ``make gds`` in a scratch copy at 7
+threads; its figures are sign-off's timing of its final layout, and run
+80d held the register file's host-access nets down as well, through the
+routing stage. Run E8 is ECO 1's stage on run 80 with the parasitics of
+that timing run; the sign-off command's ``goals`` check on it counted 167
+nets rerouted, over the ECO's 150. Run 81 is the release run on commit
+2a6b93b, stopped during the base's sign-off once run E9, ECO 1's stage on
+a copy of its final layout, had changed as many start nets as E8; its
+figures are sign-off's timing before the last repair. Commit 3eb8731
+takes the change back (record, section 10).
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.

@@ -686,3 +686,27 @@ rule deck", section 7, gives what the ECO's routing met on run 76 and the
 changes to its stage that were tried. The run's ``--record`` wrote its
 figures into its own clone's ``runs/signoff.csv``; the committed file keeps
 release 1.3's, which the flow builds again.
+
+
+13. Commit 2a6b93b: the MBIST nets below TopMetal1, stopped
+-----------------------------------------------------------
+
+A release run, ``make signoff SIGNOFF_ARGS=--record``, ran on a clean
+clone of commit 2a6b93b beside the locked limits, with ``build/`` an empty
+folder, on 8 threads. Commit 2a6b93b differs from release 1.3 in global
+routing's hook alone, which holds the MBIST sequencer's nets and the BIST
+collars' fail flags below TopMetal1 (record "Runs 72 to 74: spare cells,
+the data-net slew limit and the full rule deck", section 10). The run built
+layout run 81: global routing ended its stage 4 tracks over the reserve,
+detailed routing without a violation, and sign-off's timing before the
+last repair gave +0.432 ns of setup and +0.047 ns of hold. While the
+base's whole sign-off ran, ECO 1's unchanged stage on a copy of run 81's
+final layout (run E9) changed 120 start nets, where the same stage on run
+80, the same layout built in a scratch copy, had led to 167 nets rerouted
+in the sign-off command's ``goals`` check, over the ECO's 150. The run was
+then stopped by its process group. Of the base's sign-off, the checks that
+had ended passed (among them ``slack`` 57 of 57, ``clocks``, ``power``,
+``routing``, ``ir`` and ``rtl``) and ``mutants`` was open as before; DRC
+and LVS had not ended, and no sign-off figure of it was kept. Commit
+3eb8731 takes the hook back, so the flow builds run 75's layout again and
+release 1.3 (commit f09c4ef) stays the release.
