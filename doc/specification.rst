@@ -249,8 +249,9 @@ queue is full, the crossing is dropped whole and sends no frame,
 Extraction takes 3 hits per cycle from the head record, found by a prefix
 count of the set hit bits. The header goes out in the same cycle as the first
 hits. A crossing of n hits takes ⌈n / 3⌉ cycles (16 for 48 hits), and the
-next record starts in the following cycle without a bubble. The packer can
-hold extraction back with its ready signal.
+next record starts in the following cycle without a bubble. The packer holds
+extraction back with its ready signal only where a frame's words would exceed
+two per cycle.
 
 The record queue replaces the 12-hit cap and the rotating start group of the
 Rishikesh-SYNC architecture, section 2. Under the cap, hits beyond the twelfth
@@ -271,8 +272,9 @@ specification's limits require.
 
 The packer turns the header and hit words into 16-bit words, at most two per
 cycle, and passes each to the derandomizer with a mark on header words. A
-frame of 48 hits is 28 words in 16 cycles (1.75 words per cycle), so the
-packer sustains 3 hits per cycle. ``PERF_HITS`` counts the hit words the
+header leaves as the first word of its cycle, or as the second after the last
+word of the frame before it. A frame of 48 hits is 28 words in 16 cycles
+(1.75 words per cycle), so the packer sustains 3 hits per cycle. ``PERF_HITS`` counts the hit words the
 packer accepts.
 
 
@@ -293,8 +295,9 @@ never waits for the next one.
 
 Admission is decided at each header from the frame length L (from the header
 count) and the free space. The free space is 512 minus the words accepted and
-not yet taken by the output port, counted at the start of the header's cycle.
-The table below gives the outcome.
+not yet taken by the output port, counted at the start of the header's cycle
+and less the last word of the frame before it where that word arrives with
+the header. The table below gives the outcome.
 
 ================================= ============================== ==================== ===========
 Condition at the header           Written                        Counter              Flag

@@ -42,19 +42,24 @@ module derandomizer (
   logic [1:0]  in_valid;
   logic [31:0] in_words;
   logic        in_header;
+  logic        in_header_second;
   logic [4:0]  in_length;
 
+  // A header is the first word of its pair, or the second after the last
+  // word of the frame before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid  <= '0;
-      in_words  <= '0;
-      in_header <= 1'b0;
-      in_length <= '0;
+      in_valid         <= '0;
+      in_words         <= '0;
+      in_header        <= 1'b0;
+      in_header_second <= 1'b0;
+      in_length        <= '0;
     end else begin
-      in_valid  <= word_valid;
-      in_words  <= words;
-      in_header <= word_valid[0] & word_header[1];
-      in_length <= body_words(words[21:16]) + 5'd1;
+      in_valid         <= word_valid;
+      in_words         <= words;
+      in_header        <= word_valid[0] & word_header[1];
+      in_header_second <= word_valid[1] & word_header[0];
+      in_length        <= body_words(word_header[0] ? words[5:0] : words[21:16]) + 5'd1;
     end
   end
 
@@ -77,8 +82,12 @@ module derandomizer (
   logic        admit_whole;
   logic        admit_header;
   logic        refuse;
+  logic        header_in;
+  logic        closing;
   logic [1:0]  admitted;
-  logic [15:0] first_word;
+  logic [15:0] header_word;
+  logic [15:0] word_first;
+  logic [15:0] word_second;
   logic        pending_full;
   logic        row_ready;
   logic [31:0] row;
@@ -88,18 +97,27 @@ module derandomizer (
   logic [1:0]  in_count;
 
   always_comb begin
-    in_count     = 2'(in_valid[0]) + 2'(in_valid[1]);
-    refuse       = admission_stop | flush;
-    admit_whole  = in_header & ~refuse & (10'(in_length) <= free_words);
-    admit_header = in_header & ~refuse & ~admit_whole & (free_words != 10'd0);
+    in_count  = 2'(in_valid[0]) + 2'(in_valid[1]);
+    refuse    = admission_stop | flush;
+    header_in = in_header | in_header_second;
+
+    // The first word of a pair whose second is a header closes the frame
+    // before it, if that frame was admitted, and takes its word of the space.
+    closing      = in_header_second & (write_left != 5'd0);
+    admit_whole  = header_in & ~refuse & (10'(in_length) + 10'(closing) <= free_words);
+    admit_header = header_in & ~refuse & ~admit_whole & (free_words > 10'(closing));
 
     // a truncated frame keeps its header with count 0
-    first_word = in_words[31:16];
+    header_word = in_header_second ? in_words[15:0] : in_words[31:16];
     if (admit_header) begin
-      first_word[5:0] = 6'd0;
+      header_word[5:0] = 6'd0;
     end
 
+    // the admitted words, first to last
+    word_first  = in_words[31:16];
+    word_second = in_words[15:0];
     if (in_header) begin
+      word_first = header_word;
       if (admit_whole) begin
         admitted        = in_count;
         next_write_left = in_length - 5'(in_count);
@@ -107,6 +125,13 @@ module derandomizer (
         admitted        = 2'(admit_header);
         next_write_left = 5'd0;
       end
+    end else if (in_header_second) begin
+      word_second = header_word;
+      if (!closing) begin
+        word_first = header_word;
+      end
+      admitted        = 2'(closing) + 2'(admit_whole | admit_header);
+      next_write_left = admit_whole ? in_length - 5'd1 : 5'd0;
     end else if (write_left != 5'd0) begin
       admitted        = in_count;
       next_write_left = write_left - 5'(in_count);
@@ -118,23 +143,23 @@ module derandomizer (
     // join the words to the open half row
     pending_full       = pending_valid & ~lone_take;
     row_ready          = 1'b0;
-    row                = {pending, first_word};
+    row                = {pending, word_first};
     next_pending_valid = pending_full;
     next_pending       = pending;
     if (pending_full) begin
       if (admitted != 2'd0) begin
         row_ready          = 1'b1;
         next_pending_valid = admitted[1];
-        next_pending       = in_words[15:0];
+        next_pending       = word_second;
       end
     end else begin
       if (admitted == 2'd2) begin
         row_ready          = 1'b1;
-        row                = {first_word, in_words[15:0]};
+        row                = {word_first, word_second};
         next_pending_valid = 1'b0;
       end else if (admitted == 2'd1) begin
         next_pending_valid = 1'b1;
-        next_pending       = first_word;
+        next_pending       = word_first;
       end
     end
   end
@@ -152,10 +177,11 @@ module derandomizer (
       drop_event    <= 1'b0;
     end else begin
       trunc_event <= admit_header;
-      drop_event  <= in_header & ~admit_whole & ~admit_header;
-      header_first : assert (!(word_valid[1] && word_header[0]));
+      drop_event  <= header_in & ~admit_whole & ~admit_header;
+      one_header : assert (!(word_header[0] && (word_header[1] || !word_valid[1])));
       frame_complete : assert (!in_header || write_left == 5'd0);
-      frame_fits : assert (in_header || write_left == 5'd0 || 5'(in_count) <= write_left);
+      frame_closed : assert (!in_header_second || write_left <= 5'd1);
+      frame_fits : assert (header_in || write_left == 5'd0 || 5'(in_count) <= write_left);
       if (flush) begin
         write_left    <= '0;
         pending_valid <= 1'b0;
@@ -181,7 +207,9 @@ module derandomizer (
 
   // A row counts once the macro has written it. A read is issued only with
   // room in the queue for every row in flight, so the read data register
-  // needs no enable.
+  // needs no enable. A lone word is taken only once its frame is complete: a
+  // header that arrives alone would otherwise leave ahead of its body, with
+  // an idle word between them on the port.
   logic        read_enable;
   logic [7:0]  read_address;
   logic [7:0]  read_pointer;
@@ -196,8 +224,8 @@ module derandomizer (
   always_comb begin
     queue_claim = 4'(queue_count) + {2'(read_enable) + 2'(read_returning) + 2'(read_landing), 1'b0};
     read_issue  = (rows_stored != 9'd0) & (queue_claim <= 4'(QUEUE - 2));
-    lone_take   = pending_valid & (rows_stored == 9'd0) & ~write_enable & ~read_enable & ~read_returning
-                  & ~read_landing & (queue_count < 3'(QUEUE));
+    lone_take   = pending_valid & (write_left == 5'd0) & (rows_stored == 9'd0) & ~write_enable & ~read_enable
+                  & ~read_returning & ~read_landing & (queue_count < 3'(QUEUE));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -81,7 +81,7 @@ module rishikesh_sync_tb;
     end
   end
 
-  // The longest run needs about 0.4 ms of simulated time
+  // The longest run needs about 0.6 ms of simulated time
   initial begin : watchdog
     #(2_000_000.0);
     fail($sformatf("watchdog: %s still running after 2 ms", test_name));

@@ -679,6 +679,125 @@
     script[crossing_index + 2] = count_plan(7);
     wait_crossings(3);
     wait_frames(64 + 2 * frame_words(7), "isolated frame after congestion");
+
+    test_extraction_rate();
+  endtask
+
+  // ==========================================================================
+  // Extraction rate: records of 45 hits back to back, groups of 15-hit records
+  // ==========================================================================
+  // As count_plan, with each rise at least four slots after the channel's rise
+  // in the crossing before, so that every pulse is low for 5 ns or more
+  function automatic logic [383:0] spaced_plan(int count, logic [383:0] previous);
+    logic [383:0] result;
+    logic [47:0]  used;
+    int           channel;
+    int           earliest;
+    result = '0;
+    used   = '0;
+    while ($countones(used) < count) begin
+      channel = random_range(0, CHANNELS - 1);
+      if (!used[channel]) begin
+        used[channel] = 1'b1;
+        earliest      = 0;
+        for (int slot = 4; slot < 8; slot++) if (previous[48 * slot + channel]) earliest = slot - 4;
+        result[48 * random_range(earliest, 7) + channel] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic test_extraction_rate();
+    int           full_hits       = 45;
+    int           full_crossings  = 310;
+    int           snapshot_cycles = 1200;
+    int           start_cycles    = 8;
+    int           groups          = 50;
+    int           group_counts [4];
+    logic [383:0] previous;
+    logic [31:0]  cycles_value;
+    logic [31:0]  hits_value;
+    int unsigned  base;
+    int unsigned  start_cycle;
+    int unsigned  snapshot_issue;
+    int           next;
+    real          hits_rate;
+    longint       low;
+    longint       high;
+
+    // Full crossings from a quiet line, counted into cleared bins
+    traffic = TRAFFIC_NONE;
+    clear_histograms();
+    set_run(1'b1);
+    strict_frames = 1'b0;
+    base     = crossing_index + 2;
+    previous = '0;
+    for (int i = 0; i < full_crossings; i++) begin
+      previous         = spaced_plan(full_hits, previous);
+      script[base + i] = previous;
+    end
+
+    // SNAPSHOT issued about 1,200 cycles into the full crossings
+    while (crossing_index < base) @(cycle_done);
+    start_cycle = cycle;
+    spi_jitter  = 1'b0;
+    while (cycle < start_cycle + snapshot_cycles - int'((CS_LEAD_NS + 39 * 2 * SCLK_HALF_NS) / period_ns)) @(cycle_done);
+    spi_write(REG_SNAPSHOT, 32'h0);
+    spi_jitter     = 1'b1;
+    snapshot_issue = spi_issue_cycle;
+    if (snapshot_issue + 6 > start_cycle + 4 * full_crossings)
+      fail("bench: SNAPSHOT took effect after the last full crossing");
+
+    while (crossing_index < base + full_crossings) @(cycle_done);
+    wait_crossings(QUIET_CROSSINGS);
+    set_run(1'b0);
+    if (model_updates != longint'(full_hits * full_crossings))
+      fail($sformatf("bench: %0d hits in the full crossings, expected %0d", model_updates, full_hits * full_crossings));
+
+    // Window of the snapshot
+    spi_read(REG_PERF_CYCLES, cycles_value);
+    spi_read(REG_PERF_HITS, hits_value);
+    hits_rate = (cycles_value == 0) ? 0.0 : real'(hits_value) / real'(cycles_value);
+    note($sformatf("full crossings: PERF_HITS %0d, PERF_CYCLES %0d, %0.4f hits per cycle", hits_value, cycles_value,
+                   hits_rate));
+    low  = longint'(snapshot_issue) - longint'(first_counted_end) - 24;
+    high = longint'(snapshot_issue) - longint'(first_counted_end) + 8;
+    if (longint'(cycles_value) < low || longint'(cycles_value) > high)
+      fail($sformatf("PERF_CYCLES %0d after the full crossings, expected %0d to %0d", cycles_value, low, high));
+
+    // The window opens at the first bin update, 5 to 8 cycles after the first
+    // full record is registered, when that record is already being extracted.
+    // Only the first 8 cycles of the window may go without 3 hits each.
+    low  = 3 * (longint'(cycles_value) - start_cycles);
+    high = 3 * longint'(cycles_value);
+    if (longint'(hits_value) < low || longint'(hits_value) > high)
+      fail($sformatf("PERF_HITS %0d in PERF_CYCLES %0d (%0.4f a cycle), expected %0d to %0d at 3 hits a cycle",
+                     hits_value, cycles_value, hits_rate, low, high));
+
+    drain_frames("full crossings");
+    check_frame_counters("full crossings");
+    if (zs_drop == 0) fail("bench: no full crossing found the record queue full");
+    clear_frame_counters();
+
+    // Groups of 15, 15, 15 and 0 hits take 15 extraction cycles in every 16
+    group_counts = '{15, 15, 15, 0};
+    base     = crossing_index + 2;
+    next     = 0;
+    previous = '0;
+    for (int group = 0; group < groups; group++)
+      foreach (group_counts[i]) begin
+        previous            = spaced_plan(group_counts[i], previous);
+        script[base + next] = previous;
+        next++;
+      end
+    while (crossing_index < base + next + 1) @(cycle_done);
+    drain_frames("groups of 15 hits");
+    check_frame_counters("groups of 15 hits");
+    if (zs_drop != 0)
+      fail($sformatf("ZS_DROP_COUNT %0d after %0d groups of crossings with 15, 15, 15 and 0 hits, expected 0",
+                     zs_drop, groups));
+    clear_frame_counters();
+    strict_frames = 1'b1;
   endtask
 
   // ==========================================================================
@@ -793,6 +912,51 @@
     traffic = TRAFFIC_NONE;
     wait_frames(1200, "traffic after rst_n stopped a BIST");
     check_frame_counters("after rst_n stopped a BIST");
+
+    test_mbist_stream();
+  endtask
+
+  // ==========================================================================
+  // MBIST in a stream of 15-hit crossings, frames resuming mid-stream
+  // ==========================================================================
+  // The record queue never empties, so a header mostly shares its cycle with
+  // the last word of the frame before. The first header after each BIST
+  // therefore finds that frame dropped and the FIFO empty, and is admitted
+  // alone. It must still leave with its body, without an idle word between.
+  task automatic test_mbist_stream();
+    int           starts  = 3;
+    int           hits    = 15;
+    int           horizon = 2500;
+    logic [383:0] previous;
+    int unsigned  next;
+
+    strict_frames = 1'b0;
+    traffic       = TRAFFIC_NONE;
+    next          = crossing_index + 2;
+    previous      = '0;
+
+    for (int round = 0; round < starts; round++) begin
+      // Crossings planned past the longest BIST and its polls
+      while (next < crossing_index + horizon) begin
+        previous     = spaced_plan(hits, previous);
+        script[next] = previous;
+        next++;
+      end
+
+      // Start at a random point of a record
+      if (round == 0) wait_crossings(random_range(10, 30));
+      wait_cycles(random_range(0, 23));
+      mbist_expect(13'h0, $sformatf("MBIST %0d in a stream of %0d-hit crossings", round + 1, hits));
+      wait_crossings(random_range(40, 60));
+    end
+
+    // Stream stops, frames drain
+    script.delete();
+    drain_frames("MBIST in a stream");
+    check_frame_counters("MBIST in a stream");
+    if (dropped == 0) fail("MBIST in a stream: DROP_COUNT 0, expected the frames during each BIST dropped");
+    bins_zero();
+    strict_frames = 1'b1;
   endtask
 
   // ==========================================================================
