@@ -615,16 +615,17 @@ refusal.
      - MBIST busy. ``RUN`` stays 0.
      - ``RUN_REFUSED``
 
-The engines drain within 16 cycles after ``RUN`` falls, so every request
-after the write clearing ``RUN`` finds them drained.
+The engines drain within 16 cycles after ``RUN`` falls, so a request after
+the write clearing ``RUN`` finds them drained when it keeps the spacing of
+section 8.2.
 
 8.2 Requests that meet
 ----------------------
 
 The outcomes below rest on the spacing of requests in ``clk`` cycles
-(section 5.2). Where ``clk`` pauses, the host keeps that spacing in cycles
-of ``clk`` as the Rishikesh-SYNC specification, section 11.1, requires. The
-table below gives the outcome wherever a request can meet another request
+(section 5.2). Around a pause of ``clk`` the host keeps the spacing of the
+Rishikesh-SYNC specification, section 11.1, in cycles of ``clk``, and the
+outcomes below hold with it. The table below gives the outcome wherever a request can meet another request
 or the chip's own activity on one address or resource, or states that the
 order is free.
 

@@ -192,8 +192,9 @@ The host reaches the bins through three requests. Each is served only when
 progress. Otherwise the request is refused, ``STATUS.HIST_REFUSED`` is set and
 no bin changes. The engines count as drained 15 cycles after ``RUN``
 falls, once no update or clear is in flight, because the front end still
-feeds them for up to three cycles after ``RUN`` falls. Every SPI request that
-follows the write clearing ``RUN`` therefore finds them drained.
+feeds them for up to three cycles after ``RUN`` falls. An SPI request that
+follows the write clearing ``RUN`` with the spacing of section 11.1 therefore
+finds them drained.
 
 - Readback. A write of ``HIST_ADDR`` selects the engine and bin. ``HIST_READY``
   clears at the write and sets within 8 cycles, when ``HIST_DATA`` holds the
@@ -324,7 +325,10 @@ register on ``clk`` (reset 0). ``dout`` and ``dout_frame`` change only at the
 receiver samples them on the falling edge of ``dout_clk``. ``dout_frame`` is
 1 on header words. With no word to send, ``dout`` is 0 and ``dout_frame`` is
 0. A receiver finds the length of each frame from its header count. The
-output registers are placed at the east pads on one clock branch.
+words of a frame leave in consecutive ``dout_clk`` periods. The port sends an
+idle word only when no admitted word waits, and a header admitted while the
+port is idle leaves within 10 cycles. The output registers are placed at the
+east pads on one clock branch.
 
 
 7. Fast commands
@@ -459,7 +463,9 @@ Samples taken before ``rst_n`` are never seen after it, because ``rst_n``
 clears the delay lines. This holds whatever taps are written after the
 release and however few ``clk`` cycles pass before they take effect, so a
 record of the first crossings after ``rst_n`` holds only hits whose leading
-edge came after the release.
+edge came after the release. A channel that is high at the release gives a
+hit in the first crossing, because the cleared delay line reads as low
+samples.
 
 The state after ``rst_n`` and the reset value of every register are given in
 the Rishikesh-SYNC interface, sections 6 and 9.
@@ -651,10 +657,12 @@ state is lost. The table below gives the consequences of a pause.
 The spacing of SPI requests is given in time in the Rishikesh-SYNC interface,
 section 5.2, and the outcomes of its section 8.2 rest on that spacing counted
 in ``clk`` cycles. Around a pause the host therefore counts cycles of ``clk``
-as well. Each request follows the one before by at least 6 cycles, a readback
-or preset by at least 8, and a clear by at least 256. The first request after
-``rst_n`` follows its release by at least three rising edges of ``clk``, so
-that the ``clk`` domain has left reset.
+as well. Each request follows the one before by at least 6 cycles, counted
+between their issue points, a readback or preset by at least 8, the write
+clearing ``RUN`` by at least 20, and a clear by at least 256. A read may
+follow a clear after 6 cycles and can see ``CLEAR_BUSY`` at 1. The first
+request after ``rst_n`` follows its release by at least three rising edges of
+``clk``, so that the ``clk`` domain has left reset.
 
 11.2 Modes
 ----------

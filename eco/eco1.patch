@@ -100,8 +100,8 @@
 +       ``LINE_TEST``.
       - ``RUN_REFUSED``
  
- The engines drain within 16 cycles after ``RUN`` falls, so every request
-@@ -723,7 +772,7 @@
+ The engines drain within 16 cycles after ``RUN`` falls, so a request after
+@@ -724,7 +773,7 @@
     * - FIFO and record queue
       - Empty.
     * - ``dout``, ``dout_frame``, ``dout_clk``
@@ -112,18 +112,23 @@
     * - SPI slave
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -319,9 +319,27 @@
+@@ -323,12 +323,29 @@
  register on ``clk`` (reset 0). ``dout`` and ``dout_frame`` change only at the
  ``clk`` edge at which ``dout_clk`` rises and are held for two cycles, and the
  receiver samples them on the falling edge of ``dout_clk``. ``dout_frame`` is
 -1 on header words. With no word to send, ``dout`` is 0 and ``dout_frame`` is
 -0. A receiver finds the length of each frame from its header count. The
--output registers are placed at the east pads on one clock branch.
+-words of a frame leave in consecutive ``dout_clk`` periods. The port sends an
+-idle word only when no admitted word waits, and a header admitted while the
+-port is idle leaves within 10 cycles. The output registers are placed at the
+-east pads on one clock branch.
 +1 on header words. With no word to send, the port sends an idle word with
 +``dout_frame`` at 0. The idle word is 0, or the line-test pattern of section
 +6.4 while ``CONTROL.LINE_TEST`` is 1. A receiver finds the length of each
-+frame from its header count. The output registers are placed at the east
-+pads on one clock branch.
++frame from its header count. The words of a frame leave in consecutive
++``dout_clk`` periods. The port sends an idle word only when no admitted word
++waits, and a header admitted while the port is idle leaves within 10 cycles.
++The output registers are placed at the east pads on one clock branch.
 +
 +6.4 Line test
 +-------------
@@ -143,7 +148,7 @@
  
  
  7. Fast commands
-@@ -535,6 +553,7 @@
+@@ -544,6 +561,7 @@
  
  - A write that sets ``RUN`` is refused. ``RUN`` stays 0 and
    ``STATUS.RUN_REFUSED`` is set (Rishikesh-SYNC design review, finding P5).
@@ -548,7 +553,7 @@
      bcr_value = value;
 --- a/tb/rishikesh_sync_tb_tests.svh
 +++ b/tb/rishikesh_sync_tb_tests.svh
-@@ -723,10 +723,11 @@
+@@ -842,10 +842,11 @@
        end
      join
  
@@ -563,7 +568,7 @@
      spi_write(REG_HIST_ADDR, {20'b0, 4'd2, 8'd17});
      spi_write(REG_MBIST_CONTROL, 32'h1);
      interlocks = (32'h1 << STATUS_RUN_REFUSED) | (32'h1 << STATUS_HIST_REFUSED) | (32'h1 << STATUS_MBIST_REFUSED);
-@@ -1036,3 +1037,241 @@
+@@ -1200,3 +1201,241 @@
      set_run(1'b0);
      check_frame_counters("after rst_n with clk paused");
    endtask
