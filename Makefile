@@ -18,7 +18,8 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 .PHONY: test model-test bench layout layout-check early check-floorplan \
         placed-timing picture gds fill fill-timing clock-report congestion decap-capacitance \
         pinout pinout-check check-floorplan-routed ir-report current-density signoff clean \
-        eco1-gds eco-bench eco-picture slew-report spare-table eco-spare-map spare-picture
+        eco1-gds eco-bench eco-picture slew-report hit-spread spare-table eco-spare-map \
+        spare-picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -144,6 +145,18 @@ slew-report:
 	  > $(CHECKS_DIR)/slew_report.log 2>&1; status=$$?; \
 	  grep -E "^(SLEW|BIN|WORST)" $(CHECKS_DIR)/slew_report.log; test $$status -eq 0
 
+# Spread of the hit inputs' sampling offsets at the first synchronizer
+# stages, by clk edge and corner, on sign-off's parasitics, held to the
+# budget of the specification, section 12
+HIT_SPREAD_LIMIT ?= 0.444
+
+hit-spread:
+	mkdir -p $(CHECKS_DIR)
+	SPREAD_DEF=$(FINAL_LAYOUT)/6_final.def SPREAD_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  SPREAD_LIMIT=$(HIT_SPREAD_LIMIT) openroad -no_splash -exit scripts/hit_spread.tcl \
+	  > $(CHECKS_DIR)/hit_spread.log 2>&1; status=$$?; \
+	  grep -E "^(RANGE|HIT)" $(CHECKS_DIR)/hit_spread.log; test $$status -eq 0
+
 # Global-route overflow of the base layout by area and layer, and its map
 FLOW_REPORTS := build/flow/reports/ihp-sg13g2/rishikesh_sync/base
 FLOW_LOGS    := build/flow/logs/ihp-sg13g2/rishikesh_sync/base
@@ -263,10 +276,10 @@ ECO1_CHECKS = FINAL_LAYOUT=$(ECO1_LAYOUT) SIGNOFF_OUT=$(ECO1_SIGNOFF) CHECKS_DIR
 # at 0, and its verdict at OPEN.
 BASE_CHECKS := clock-report check-floorplan check-floorplan-routed netlist-xcheck netlist-mbist \
   scan-shift fill-timing views scan-shift-final netlist-xcheck-final netlist-mbist-final \
-  pinout-check ir-report current-density slew-report
+  pinout-check ir-report current-density slew-report hit-spread
 ECO1_CHECK_TARGETS := clock-report check-floorplan-routed fill-timing views scan-shift-final \
   netlist-xcheck-final netlist-mbist-final pinout-check ir-report current-density slew-report \
-  eco-spare-map
+  hit-spread eco-spare-map
 
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \

@@ -95,8 +95,9 @@ set_multicycle_path -1 -hold  -start -to $readout
 # Hit inputs are sampled at the pads on both clk edges, each behind the same
 # chain of five delay cells that the shift mode's input hold needs. Bound pad
 # to first synchronizer stage at 6 ns, and cut the hold check, which an
-# asynchronous input does not have. The shift mode's hold check bounds the
-# same paths from below, so the channels stay within one slot's error budget.
+# asynchronous input does not have. The spread between channels is not
+# bounded here: make hit-spread holds it on the final layout at every corner
+# (Rishikesh-SYNC specification, section 12).
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {hit_in[*]}]
 set_false_path -hold -from [get_ports {hit_in[*]}]
 

@@ -624,7 +624,8 @@ Every crossing between ``clk`` and ``spi_sclk`` and every asynchronous input
 keeps a bound (set_max_delay with the clock latency ignored, and no hold
 check). The longest such bound is 7.102 ns. The hit inputs are bounded to their
 first sampler flop at 6 ns, through the same delay chain on every channel
-(section 10).
+(section 10), and the spread of their sampling offsets is held to the budget
+of section 12.
 
 ``clk`` may pause, during ``rst_n`` (section 8) and outside it, for example
 while a board configures the chip before its clock runs steadily. It may stop
@@ -751,10 +752,20 @@ the SRAM and are checked on the routed layout.
      - Prefix count of the set bits.
    * - Hit pad to first sampler flop
      - At most 6 ns by set_max_delay, through five delay cells on every
-       channel. The spread between channels adds directly to the
-       slot-boundary error. The ``shift`` mode's hold check bounds the same
-       paths from below.
+       channel.
      - Samplers at the pads, the same chain on every channel.
+   * - Spread of the sampling offsets of the hit inputs, every corner
+     - At most 0.444 ns, an eighth of the 3.551 ns slot, among the 48
+       rising-edge and among the 48 falling-edge first stages. The offset
+       of a stage is its data delay from the pad less its clock arrival
+       from the ``clk`` pad. Two channels whose offsets differ by d give
+       one instant at their pads different fine phases with a probability
+       of d / 3.551 ns, so at most 12.5% at the budget, and a channel's
+       own offset from the mean, at most 0.222 ns, adds under 3% to the
+       slot's 1.025 ns rms quantization error.
+     - The same placement, chain and clock branch for every channel.
+       ``make hit-spread`` checks the final layout on sign-off's
+       parasitics at each corner.
    * - ``dout``, ``dout_frame`` against ``dout_clk`` at the pads, 10 pF
      - ±1.5 ns, which leaves 7.102 − 1.5 = 5.60 ns of setup and of hold at
        the receiver's falling edge, less the duty-cycle distortion of the

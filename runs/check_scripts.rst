@@ -258,3 +258,44 @@ exit 2. This was seen with a missing interface document, with a DEF cut off
 inside its nets (``end of file inside a section that END NETS should
 close``) and with the ``spi_miso`` copy before its component count was
 mended (``164173 components read, 164174 declared``).
+
+Hit-input sampling offset
+-------------------------
+
+``scripts/hit_spread.tcl`` (``make hit-spread``) was run on release 1.3's
+layout rebuilt from commit 1c80de2, before its last repair, with the
+parasitics of its sign-off run. The unchanged input passes the limit of
+0.444 ns. Its widest offset spread is 0.399 ns, among the rising stages at
+the slow corner, from ``hit_in[5]`` to ``hit_in[27]``. Each bad input kept
+the layout and changed the parasitics folder only, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/hit_spread.tcl`` (``make hit-spread``)
+     - the slow corner's SPEF with the resistor of
+       ``hold_delay_hit_in_27_4_x`` on the trunk from the last delay cell,
+       ahead of the branch to both first stages, raised from 20.7 ohm to
+       20 kohm
+     - ``HIT slow rising  offset spread 0.915 limit 0.444 FAIL`` and 0.882 ns
+       for the falling stages, the data of ``hit_in[27]`` 4.033 ns instead
+       of 3.517 ns, the other corners unchanged, exit 1
+   * - ``scripts/hit_spread.tcl``
+     - the slow corner's SPEF without the section of the same net
+     - ``HIT FAIL: Corner slow: net hold_delay_hit_in_27_4_x between
+       hit_in[27] and ... has no parasitics`` for both stages, ``offset no
+       result FAIL`` at the slow corner, exit 2
+   * - ``scripts/hit_spread.tcl``
+     - a parasitics folder without ``typ_1p20V_25C.spef``
+     - ``HIT FAIL: Corner typ: ... typ_1p20V_25C.spef cannot be read`` and
+       ``offset no result FAIL`` for both groups at the typical corner, exit 2
+
+Note that a net left out of the SPEF is not an error for the timer, which
+then times it with its pin loads only and so shortens the path. The check
+therefore stops on any driver along a measured data or clock path that the
+SPEF does not annotate.
