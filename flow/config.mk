@@ -159,10 +159,11 @@ export ROUTE_LIMIT_MARGIN           = 25
 
 # Last repair on sign-off's parasitics of the routed layout, with small
 # margins, since the wires are those that sign-off reads.
-export ECO_LIMIT_MARGIN     = 5
-export ECO_SETUP_MARGIN     = 0.1
-export ECO_HOLD_MARGIN      = 0.03
-export ECO_SCAN_HOLD_MARGIN = 0.05
+export ECO_LIMIT_MARGIN           = 5
+export ECO_SETUP_MARGIN           = 0.1
+export ECO_HOLD_MARGIN            = 0.03
+export ECO_SCAN_HOLD_MARGIN       = 0.05
+export ECO_SHIFT_DATA_SETUP_FLOOR = 1.5
 # Hold kept on each readout port when the last repair takes hold cells off
 # its path to centre the word in its window (flow/readout_window.tcl).
 export ECO_READOUT_HOLD_FLOOR = 0.3

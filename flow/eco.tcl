@@ -84,16 +84,20 @@ readout_window_balance $block $readout_offsets $::env(ECO_READOUT_HOLD_FLOOR)
 
 # A scan input pin is read only while scan_en is high, so a delay cell in
 # front of it changes no functional path. The pins come from sign-off's
-# shift-mode hold slack at every corner.
+# shift-mode hold slack at every corner, with the launching register in the
+# last column.
 set scan_margin $::env(ECO_SCAN_HOLD_MARGIN)
 set short_pins {}
+set short_data {}
 foreach facts [glob $timing/shift/*/sta.tsv] {
   set input [open $facts]
   while {[gets $input line] >= 0} {
-    lassign [split $line \t] kind side check - slack endpoint
+    lassign [split $line \t] kind side check - slack endpoint startpoint
     if {$kind eq "slack" && $side eq "min" && $check eq "hold" && $slack < $scan_margin} {
       if {[string match */SCD $endpoint]} {
         lappend short_pins $endpoint
+      } elseif {[string match */* $startpoint] && [string match */D $endpoint]} {
+        lappend short_data $endpoint
       } else {
         utl::warn FLW 791 "Shift hold of $endpoint is $slack ns, not on a scan input."
       }
@@ -102,6 +106,20 @@ foreach facts [glob $timing/shift/*/sta.tsv] {
   close $input
 }
 set short_pins [lsort -unique $short_pins]
+
+# A data input short of hold in shift from a register, such as a
+# synchronizer's first stage behind the SPI domain, gets a delay cell too
+# where its functional setup slack can carry one. Data inputs behind the
+# ports keep their chains, which set the hit inputs' sampling offsets.
+set setup_floor $::env(ECO_SHIFT_DATA_SETUP_FLOOR)
+foreach endpoint [lsort -unique $short_data] {
+  set ends [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1]
+  if {[llength $ends] && [get_property [lindex $ends 0] slack] > $setup_floor} {
+    lappend short_pins $endpoint
+  } else {
+    utl::warn FLW 793 "Shift hold of $endpoint is short, and its setup slack cannot carry a delay cell."
+  }
+}
 
 array set cell_of {}
 foreach inst [$block getInsts] {
@@ -112,7 +130,7 @@ set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set index 0
 foreach endpoint $short_pins {
   set cell $cell_of([file dirname $endpoint])
-  set pin  [$cell findITerm SCD]
+  set pin  [$cell findITerm [file tail $endpoint]]
   set net  [$pin getNet]
   set delay [odb::dbInst_create $block $delay_master eco_scan_hold_$index]
   set delayed [odb::dbNet_create $block eco_scan_hold_${index}_x]
@@ -124,7 +142,7 @@ foreach endpoint $short_pins {
   $delay setPlacementStatus PLACED
   incr index
 }
-utl::info FLW 792 "Delay cells before $index scan inputs."
+utl::info FLW 792 "Delay cells before $index scan and data inputs."
 
 # ----------------------------------------------------------------------------
 # Placement and routing
