@@ -708,7 +708,8 @@
   endfunction
 
   task automatic test_extraction_rate();
-    int           full_hits       = 45;
+    int           record_sizes [2] = '{45, 15};
+    int           full_hits;
     int           full_crossings  = 310;
     int           snapshot_cycles = 1200;
     int           start_cycles    = 8;
@@ -725,59 +726,63 @@
     longint       low;
     longint       high;
 
-    // Full crossings from a quiet line, counted into cleared bins
-    traffic = TRAFFIC_NONE;
-    clear_histograms();
-    set_run(1'b1);
-    strict_frames = 1'b0;
-    base     = crossing_index + 2;
-    previous = '0;
-    for (int i = 0; i < full_crossings; i++) begin
-      previous         = spaced_plan(full_hits, previous);
-      script[base + i] = previous;
+    // Full crossings of each size from a quiet line, counted into cleared bins
+    foreach (record_sizes[size]) begin
+      full_hits = record_sizes[size];
+      traffic   = TRAFFIC_NONE;
+      clear_histograms();
+      set_run(1'b1);
+      strict_frames = 1'b0;
+      base     = crossing_index + 2;
+      previous = '0;
+      for (int i = 0; i < full_crossings; i++) begin
+        previous         = spaced_plan(full_hits, previous);
+        script[base + i] = previous;
+      end
+
+      // SNAPSHOT issued about 1,200 cycles into the full crossings
+      while (crossing_index < base) @(cycle_done);
+      start_cycle = cycle;
+      spi_jitter  = 1'b0;
+      while (cycle < start_cycle + snapshot_cycles - int'((CS_LEAD_NS + 39 * 2 * SCLK_HALF_NS) / period_ns)) @(cycle_done);
+      spi_write(REG_SNAPSHOT, 32'h0);
+      spi_jitter     = 1'b1;
+      snapshot_issue = spi_issue_cycle;
+      if (snapshot_issue + 6 > start_cycle + 4 * full_crossings)
+        fail("bench: SNAPSHOT took effect after the last full crossing");
+
+      while (crossing_index < base + full_crossings) @(cycle_done);
+      wait_crossings(QUIET_CROSSINGS);
+      set_run(1'b0);
+      if (model_updates != longint'(full_hits * full_crossings))
+        fail($sformatf("bench: %0d hits in the full crossings, expected %0d", model_updates, full_hits * full_crossings));
+
+      // Window of the snapshot
+      spi_read(REG_PERF_CYCLES, cycles_value);
+      spi_read(REG_PERF_HITS, hits_value);
+      hits_rate = (cycles_value == 0) ? 0.0 : real'(hits_value) / real'(cycles_value);
+      note($sformatf("%0d-hit crossings: PERF_HITS %0d, PERF_CYCLES %0d, %0.4f hits per cycle", full_hits, hits_value,
+                     cycles_value, hits_rate));
+      low  = longint'(snapshot_issue) - longint'(first_counted_end) - 24;
+      high = longint'(snapshot_issue) - longint'(first_counted_end) + 8;
+      if (longint'(cycles_value) < low || longint'(cycles_value) > high)
+        fail($sformatf("PERF_CYCLES %0d after the %0d-hit crossings, expected %0d to %0d", cycles_value, full_hits,
+                       low, high));
+
+      // The window opens at the first bin update, 5 to 8 cycles after the first
+      // full record is registered, when that record is already being extracted.
+      // Only the first 8 cycles of the window may go without 3 hits each.
+      low  = 3 * (longint'(cycles_value) - start_cycles);
+      high = 3 * longint'(cycles_value);
+      if (longint'(hits_value) < low || longint'(hits_value) > high)
+        fail($sformatf("%0d-hit crossings: PERF_HITS %0d in PERF_CYCLES %0d (%0.4f a cycle), expected %0d to %0d at 3 hits a cycle",
+                       full_hits, hits_value, cycles_value, hits_rate, low, high));
+
+      drain_frames($sformatf("%0d-hit crossings", full_hits));
+      check_frame_counters($sformatf("%0d-hit crossings", full_hits));
+      if (zs_drop == 0) fail("bench: no full crossing found the record queue full");
+      clear_frame_counters();
     end
-
-    // SNAPSHOT issued about 1,200 cycles into the full crossings
-    while (crossing_index < base) @(cycle_done);
-    start_cycle = cycle;
-    spi_jitter  = 1'b0;
-    while (cycle < start_cycle + snapshot_cycles - int'((CS_LEAD_NS + 39 * 2 * SCLK_HALF_NS) / period_ns)) @(cycle_done);
-    spi_write(REG_SNAPSHOT, 32'h0);
-    spi_jitter     = 1'b1;
-    snapshot_issue = spi_issue_cycle;
-    if (snapshot_issue + 6 > start_cycle + 4 * full_crossings)
-      fail("bench: SNAPSHOT took effect after the last full crossing");
-
-    while (crossing_index < base + full_crossings) @(cycle_done);
-    wait_crossings(QUIET_CROSSINGS);
-    set_run(1'b0);
-    if (model_updates != longint'(full_hits * full_crossings))
-      fail($sformatf("bench: %0d hits in the full crossings, expected %0d", model_updates, full_hits * full_crossings));
-
-    // Window of the snapshot
-    spi_read(REG_PERF_CYCLES, cycles_value);
-    spi_read(REG_PERF_HITS, hits_value);
-    hits_rate = (cycles_value == 0) ? 0.0 : real'(hits_value) / real'(cycles_value);
-    note($sformatf("full crossings: PERF_HITS %0d, PERF_CYCLES %0d, %0.4f hits per cycle", hits_value, cycles_value,
-                   hits_rate));
-    low  = longint'(snapshot_issue) - longint'(first_counted_end) - 24;
-    high = longint'(snapshot_issue) - longint'(first_counted_end) + 8;
-    if (longint'(cycles_value) < low || longint'(cycles_value) > high)
-      fail($sformatf("PERF_CYCLES %0d after the full crossings, expected %0d to %0d", cycles_value, low, high));
-
-    // The window opens at the first bin update, 5 to 8 cycles after the first
-    // full record is registered, when that record is already being extracted.
-    // Only the first 8 cycles of the window may go without 3 hits each.
-    low  = 3 * (longint'(cycles_value) - start_cycles);
-    high = 3 * longint'(cycles_value);
-    if (longint'(hits_value) < low || longint'(hits_value) > high)
-      fail($sformatf("PERF_HITS %0d in PERF_CYCLES %0d (%0.4f a cycle), expected %0d to %0d at 3 hits a cycle",
-                     hits_value, cycles_value, hits_rate, low, high));
-
-    drain_frames("full crossings");
-    check_frame_counters("full crossings");
-    if (zs_drop == 0) fail("bench: no full crossing found the record queue full");
-    clear_frame_counters();
 
     // Groups of 15, 15, 15 and 0 hits take 15 extraction cycles in every 16
     group_counts = '{15, 15, 15, 0};
