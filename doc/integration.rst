@@ -14,11 +14,11 @@ The die is 2,723 um square with 94 pads, and every pad's place is given in
 the Rishikesh-SYNC pinout. The ports and registers are given in the
 Rishikesh-SYNC interface.
 
-The layout figures below come from the final layout of release 1.3,
-layout run 75, and its whole sign-off run ``full13``, which ended in
-SIGNOFF OPEN with 28 checks passed and one item open (section 10). Layout
-run 75 was built by ``make signoff`` from a clean checkout of commit
-f09c4ef, which also built and signed off ECO 1 (section 8).
+The layout figures below come from the final layout of release 1.4,
+layout run 83, and its whole sign-off run ``full15``. Layout run 83 was
+built by ``make signoff`` from a clean checkout of commit 1ebb2f3, and the
+same release run built ECO 1 as layout run E11 with its sign-off run
+``eco1-f`` (section 8).
 
 
 1. Supplies and power-up
@@ -87,30 +87,48 @@ runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
 corner. The tree compensates for this at the falling-edge samplers (the
 Rishikesh-SYNC specification, section 11.3), so the board need not.
 
-The clock trees' figures on layout run 75 (``make clock-report``) are
+The clock trees' figures on layout run 83 (``make clock-report``) are
 given below, against limits of 3.5 ns of insertion and 0.6 ns of skew. Each
 is measured from the clock's pad pin to every sink at its active edge, over
-9,971 sinks of ``clk`` (10,070 in ``shift``, with the SPI registers), the
-188 spare flops among them, and 99 of ``spi_sclk``. Which pin and edge each
+10,004 sinks of ``clk`` (10,103 in ``shift``, with the SPI registers), the
+186 spare flops among them, and 99 of ``spi_sclk``. Which pin and edge each
 sink is taken at is given in the Rishikesh-SYNC specification, section
-11.3. The sign-off command's own ``clock_skew_ns`` reads 0.723 ns, because
+11.3. The sign-off command's own ``clock_skew_ns`` reads 0.752 ns, because
 it takes the scan lockup latches where they open.
 
 ==========================  ==============  ==============  ==============
 Figure                      Slow corner     Typical         Fast corner
 ==========================  ==============  ==============  ==============
-``clk`` insertion delay     2.700 ns        1.717 ns        1.144 ns
-``clk`` skew, every mode    0.393 ns        0.284 ns        0.184 ns
-``spi_sclk`` skew           0.421 ns        0.262 ns        0.155 ns
+``clk`` insertion delay     2.716 ns        1.703 ns        1.159 ns
+``clk`` skew, every mode    0.337 ns        0.215 ns        0.162 ns
+``spi_sclk`` skew           0.383 ns        0.234 ns        0.142 ns
 ==========================  ==============  ==============  ==============
 
-The 17 output registers are within 0.009 ns of their mean clock arrival,
-0.016 ns from the first to the last, at the slow corner (clock arrival at
-their clock pins in sign-off run ``full13``). On layout run
-31 the hit inputs reached their first sampler
-stages 4.57 to 5.03 ns after their pads at the slow corner, a spread of
-0.46 ns over the 96 stages, which adds to the error of each slot boundary.
-This spread was not measured again on layout runs 46 and 69.
+The 17 output registers are within 0.013 ns of their mean clock arrival,
+0.025 ns from the first to the last, at the slow corner (clock arrival at
+their clock pins in sign-off run ``full15``).
+
+Two channels that see one instant at their pads give it the same fine phase
+unless a slot boundary falls between their sampling offsets, the data
+delay from the pad to a first sampler stage less that stage's clock
+arrival. The table below gives the offsets of the 48 rising-edge and the
+48 falling-edge first stages on layout run 83 with the parasitics of
+sign-off run ``full15`` (``make hit-spread``), against the specification's
+budget of 0.444 ns for the spread of each group.
+
+==========  ===================  ==================  ==================
+Corner      Data delay           Offsets, rising     Offsets, falling
+==========  ===================  ==================  ==================
+Slow        3.226 to 3.491 ns    spread 0.313 ns     spread 0.260 ns
+Typical     2.038 to 2.191 ns    spread 0.194 ns     spread 0.167 ns
+Fast        1.387 to 1.476 ns    spread 0.136 ns     spread 0.124 ns
+==========  ===================  ==================  ==================
+
+The shortest data delay is ``hit_in[46]``'s and the longest ``hit_in[26]``'s
+at every corner. At the slow corner the rising stages' clock arrivals
+spread by 0.176 ns and the falling stages' by 0.088 ns, so two channels at
+the ends of the rising group give one pad instant different fine phases
+with a probability of 0.313 / 3.551, 9%.
 
 
 3. Outputs and board load
@@ -123,21 +141,21 @@ with matched lengths, since board skew reduces the 5.60 ns of setup and hold at 
 window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
 Rishikesh-SYNC interface, section 4.2.
 
-The table below gives what sign-off run ``full13`` left of each output
+The table below gives what sign-off run ``full15`` left of each output
 budget at 10 pF. The late margin is the setup slack against the budget, and the
 early margin the hold slack.
 
 ================================================  ==============  ==============
 Budget                                            Slow corner     Fast corner
 ================================================  ==============  ==============
-``dout``, ``dout_frame``, late against +1.5 ns    +0.430 ns       +0.863 ns
-``dout``, ``dout_frame``, early against -1.5 ns   +0.644 ns       +0.953 ns
-``spi_miso``, 10 ns to the pad                    +2.510 ns       +6.738 ns
+``dout``, ``dout_frame``, late against +1.5 ns    +0.389 ns       +0.861 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.563 ns       +0.903 ns
+``spi_miso``, 10 ns to the pad                    +2.596 ns       +6.770 ns
 ================================================  ==============  ==============
 
 A load above 10 pF is not covered by sign-off. The pads' delay tables reach
 15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
-that line, and at the slow corner 0.43 ns of extra delay already leaves the
+that line, and at the slow corner 0.39 ns of extra delay already leaves the
 window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
 so it cannot share a line with another SPI slave.
 
@@ -148,19 +166,19 @@ so it cannot share a line with another SPI slave.
 The SPI format and its pin timing are given in the Rishikesh-SYNC
 interface, section 5. The budgets count from the ``spi_sclk`` edge at its
 pad, where the master sees it. The table below gives the margins that
-sign-off run ``full13`` left on the SPI pins at the slow corner, where each
+sign-off run ``full15`` left on the SPI pins at the slow corner, where each
 is smallest.
 
 ============================================  ====================
 Path                                          Margin
 ============================================  ====================
-``spi_miso`` to its pad, 10 ns budget         +2.510 ns (setup)
-``spi_cs_n`` rise to the ``spi_miso`` flop    +3.16 ns (recovery)
-``spi_mosi`` to the SPI flops                 +49.7 ns (setup)
+``spi_miso`` to its pad, 10 ns budget         +2.596 ns (setup)
+``spi_cs_n`` rise to the ``spi_miso`` flop    +2.96 ns (recovery)
+``spi_mosi`` to the SPI flops                 +49.9 ns (setup)
 ============================================  ====================
 
 The spread of the ``spi_sclk`` tree over its 99 sinks, each at its active
-edge, is 0.421 ns at the slow corner on layout run 75 (section 2). On
+edge, is 0.383 ns at the slow corner on layout run 83 (section 2). On
 release 1.1 it was 0.735 ns, because ``u_spi.miso_bit``, which shifts out on
 the falling edge, came last behind the pad's slower falling edge; its
 branch now starts at the tree's root.
@@ -178,25 +196,26 @@ host then follows the rules of the Rishikesh-SYNC specification, section
 
 Scan replaces every flip-flop of the chip. The SRAM macros are not on the
 chains and are tested by the memory BIST through SPI. The table below gives
-the eight chains of layout runs 69 and 71, read from the layout flow's chain
+the eight chains of layout run 83, read from the layout flow's chain
 report. Every chain has one lockup latch ahead of its falling-edge flops. On
-the chips of ECO 1, chains 2 and 5 are one flop longer (section 8).
+the chips of ECO 1, chains 2 and 4 are one flop longer (section 8).
 
 =====  ===============  ===========  ======  ==================
 Chain  Scan input       Scan output  Flops   Falling-edge flops
 =====  ===============  ===========  ======  ==================
-0      ``hit_in[0]``    ``dout[0]``  1,227   8
-1      ``hit_in[1]``    ``dout[1]``  1,228   12
-2      ``hit_in[2]``    ``dout[2]``  1,228   8
-3      ``hit_in[3]``    ``dout[3]``  1,228   8
-4      ``hit_in[24]``   ``dout[4]``  1,228   42
-5      ``hit_in[25]``   ``dout[5]``  1,228   11
-6      ``hit_in[26]``   ``dout[6]``  1,228   3
-7      ``hit_in[27]``   ``dout[7]``  1,227   6
+0      ``hit_in[0]``    ``dout[0]``  1,232   6
+1      ``hit_in[1]``    ``dout[1]``  1,232   14
+2      ``hit_in[2]``    ``dout[2]``  1,232   8
+3      ``hit_in[3]``    ``dout[3]``  1,232   8
+4      ``hit_in[24]``   ``dout[4]``  1,233   44
+5      ``hit_in[25]``   ``dout[5]``  1,232   8
+6      ``hit_in[26]``   ``dout[6]``  1,232   4
+7      ``hit_in[27]``   ``dout[7]``  1,232   6
 =====  ===============  ===========  ======  ==================
 
-The chains hold 9,822 flops in all. A load or unload therefore takes 1,228
-shift cycles, 61.4 us at 20 MHz, and chains 0 and 7 take one bit of padding.
+The chains hold 9,857 flops in all. A load or unload therefore takes 1,233
+shift cycles, 61.7 us at 20 MHz, and every chain but chain 4 takes one bit of
+padding.
 The netlist scan-shift simulation, run in CI, flushes all eight chains with
 ``rst_n`` held high.
 
@@ -212,7 +231,7 @@ the Rishikesh-SYNC interface, section 10.
    mode's timing holds ``rst_n`` at 1, so a reset pulse during a test has no
    timed release. ``spi_cs_n`` resets nothing in test mode.
 3. Shift with ``scan_en`` at 1, one bit per rising edge of ``clk`` at
-   20 MHz, for 1,228 cycles. In test mode the SPI side is clocked from
+   20 MHz, for 1,233 cycles. In test mode the SPI side is clocked from
    ``clk``, and ``spi_sclk`` is not a clock.
 4. Capture with ``scan_en`` at 0 for one rising edge of ``clk``, then shift
    the result out while the next pattern is shifted in.
@@ -227,35 +246,35 @@ test mode.
 
 Every input window counts from the rising edge at the ``clk`` pad, not at
 the flops. Inputs may change from 0 to 10 ns after that edge and are
-sampled at the next one. The clock tree reaches the flops 2.3 to 2.8 ns
+sampled at the next one. The clock tree reaches the flops 2.4 to 2.7 ns
 after the pad at the slow corner, so every input that a flop samples in test
 mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
 pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
-``fc_cal`` and ``spi_mosi`` (layout runs 46, 69, 71 and 75). ``rst_n`` has none, because it
+``fc_cal`` and ``spi_mosi`` (layout runs 46, 69, 71, 75 and 83). ``rst_n`` has none, because it
 is held high.
 
 The table below gives the hold margin that the chains leave at the window's
-0 ns edge, from the shift mode of sign-off run ``full13``.
+0 ns edge, from the shift mode of sign-off run ``full15``.
 
 ======================  ==============  ==============
 Input                   Slow corner     Fast corner
 ======================  ==============  ==============
-Hit inputs, worst       +0.188 ns       +0.047 ns
-``fc_bcr``              +0.928 ns       +0.370 ns
-``fc_cal``              +0.793 ns       +0.326 ns
-``scan_en``             +2.081 ns       +0.786 ns
+Hit inputs, worst       +0.160 ns       +0.027 ns
+``fc_bcr``              +0.618 ns       +0.250 ns
+``fc_cal``              +0.630 ns       +0.271 ns
+``scan_en``             +2.221 ns       +0.835 ns
 ======================  ==============  ==============
 
-The margin on the hit inputs is thin (``hit_in[5]`` is the worst). An input
-edge that reaches its pad more than 0.05 ns before the ``clk`` edge at the
+The margin on the hit inputs is thin (``hit_in[8]`` is the worst). An input
+edge that reaches its pad more than 0.03 ns before the ``clk`` edge at the
 fast corner can be taken by that edge. The tester should therefore place its input edges well inside the
 window, for example 5 ns after the ``clk`` edge. The setup margins were
-taken with the edge at 10 ns, and the smallest of them, 8.80 ns on
-``scan_en`` at the slow corner (``full13``), grows by the same 5 ns.
+taken with the edge at 10 ns, and the smallest of them, 8.38 ns on
+``scan_en`` at the slow corner (``full15``), grows by the same 5 ns.
 
 Outputs change after a rising edge and are valid from 10 ns before the next
-one. The scan outputs meet this with over 29 ns to spare at the slow corner
-(``full13``).
+one. The scan outputs meet this with over 28 ns to spare at the slow corner
+(``full15``).
 
 
 6. South-west keep-out
@@ -268,7 +287,7 @@ The south-west corner of the core, 250 × 250 um, is kept free for a
 radiation and process monitor. In die coordinates it spans x = 370.08 to
 620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
 and a routing obstruction on every metal. It has no cells, no macros and no
-power grid (floorplan check on the routed DEF of layout run 75), and no
+power grid (floorplan check on the routed DEF of layout run 83), and no
 routing crosses it.
 
 6.2 Power grid and ring around it
@@ -280,7 +299,7 @@ its VDD line (16 um) 26 to 42 um from it, on TopMetal1 along the west edge
 and on TopMetal2 along the south edge. The ring does not step round the
 keep-out inside the core. The table below gives the nearest supply wires on
 each edge of the keep-out, with the strap pitch in parentheses. These gaps
-were measured on layout run 31 and were not measured again on layout runs 46 and 69.
+were measured on the final DEF of layout run 83.
 Every strap line is 10 um wide.
 
 =======  ==============================================  ===============
@@ -290,9 +309,9 @@ West     ends of the TopMetal2 strap pairs (37.8 um)     2.0 um
 West     VSS line of the core ring, TopMetal1            5.0 um
 South    ends of the TopMetal1 strap pairs (75.6 um)     1.64 um
 South    VSS line of the core ring, TopMetal2            5.0 um
-North    the TopMetal1 strap pairs, resuming             1.64 to 6.41 um
+North    the TopMetal1 strap pairs, resuming             2.63 to 6.41 um
 East     ends of the Metal1 row rails                    0.22 um
-East     engine 0's SRAM macro                           13.5 um
+East     engine 0's SRAM macro, 90.2 um further north    89.8 um
 =======  ==============================================  ===============
 
 The west VDD and VSS pads (centres at y = 361 and 442 um) stand in front of
@@ -320,16 +339,16 @@ sides, with the 48 hit inputs, have no IO supply pad, and their pads take
 the IO supply through the abutted pad ring from the other sides. IOVDD and
 IOVSS feed no core cell or macro.
 
-The pads take 44.2 mW of the power virus's 253.0 mW at the typical corner
-with 10 pF loads (``full13``). The static IR drop of the core supply under
-the power virus is 0.622% (7.47 mV) on VDD and 0.695% (8.34 mV) on VSS
-(``full13``), against the specification's 1.6%. At 1.25 times the power the
-drops become 0.778% and 0.869%, within the budget of 2%. That analysis
+The pads take 44.2 mW of the power virus's 253.7 mW at the typical corner
+with 10 pF loads (``full15``). The static IR drop of the core supply under
+the power virus is 0.627% (7.53 mV) on VDD and 0.712% (8.54 mV) on VSS
+(``full15``), against the specification's 1.6%. At 1.25 times the power the
+drops become 0.784% and 0.889%, within the budget of 2%. That analysis
 leaves out the pads' own current and the IO supply, so neither the drop on
 IOVDD and IOVSS nor the noise of outputs switching together was analysed.
 
-The core draws 174.0 mA per rail. The table below gives each core supply
-pad's share from the IR report of sign-off run ``full13``. The north pads
+The core draws 174.6 mA per rail. The table below gives each core supply
+pad's share from the IR report of sign-off run ``full15``. The north pads
 carry more than the 50 mA per pad that the specification plans as a share.
 A pad's own pins can carry about 1 A, and every wire and via of the grid
 stays within its current density limit at 1.25 times the power (the
@@ -339,12 +358,12 @@ should still be kept short.
 =======  ============  ============  ============  ============  ============
 Rail     West (mA)     South 0 (mA)  South 1 (mA)  East (mA)     North (mA)
 =======  ============  ============  ============  ============  ============
-VDD      7.9           30.2          29.9          45.0          61.0
-VSS      10.7          28.3          34.0          44.0          57.0
+VDD      7.9           30.4          30.0          45.1          61.2
+VSS      10.7          28.4          34.1          44.1          57.2
 =======  ============  ============  ============  ============  ============
 
-The core holds 24,638 ``sg13g2_decap_8`` cells, 874.6 pF between VDD and
-VSS at 35.5 fF a cell (layout run 75).
+The core holds 24,553 ``sg13g2_decap_8`` cells, 871.6 pF between VDD and
+VSS at 35.5 fF a cell (layout run 83).
 
 
 8. ECO 1: line test and revision 2
@@ -379,19 +398,19 @@ not be judged. After reset ``LINE_TEST`` is 0, and the test restarts at
 
 In test mode nothing changes at the pins but the chain lengths. The two new
 flip-flops are scan flip-flops at the ends of chains 2 (``u_regs.line_test``)
-and 5 (``u_readout.idle_phase``), which grow to 1,229 flops, so a tester
-that shifts an ECO 1 chip takes 1,229 shift cycles for its longest chain,
-one more than for the base level. The ECO's own chain report and order come
-with its layout (``scan_chains.rpt`` and ``scan_chains.order`` of the flow
-variant ``eco1``).
+and 4 (``u_readout.idle_phase``), which grow to 1,233 and 1,234 flops, so a
+tester that shifts an ECO 1 chip takes 1,234 shift cycles for its longest
+chain, one more than for the base level. The ECO's own chain report and
+order come with its layout (``scan_chains.rpt`` and ``scan_chains.order``
+of the flow variant ``eco1``).
 
 An idle port with the pattern toggles all 16 lines every word, 16 x 10 pF
 x (3.3 V)\ :sup:`2` x 35.2 MHz, about 61 mW in the output pads at 10 pF.
 That is the IO supply's worst case, above the 44.2 mW of all pads under
 the power virus (section 7), and the IO supply must be rated for it. The
 core's power and IR drop figures stand, because the power virus never
-idles the port, and the line test adds two flip-flops and 42 other cells
-(34 gates and 8 repair buffers) to the core on layout run 75. The ECO level's own sign-off run measured the power virus within
+idles the port, and the line test adds two flip-flops and 43 other cells
+(33 gates and 10 repair buffers) to the core on layout run 83. The ECO level's own sign-off run measured the power virus within
 0.1 mW of the base's.
 
 9. Spare cells and metal-only changes
@@ -423,7 +442,7 @@ A metal-only change uses them as follows.
    Its ``D`` is rewired, and its ``SCD`` is taken off the tie-low and
    joined to the last flop of the nearest chain, whose scan output then
    moves to the spare's ``Q``. That chain grows by one flop, as ECO 1's
-   chains 2 and 5 did, and the tester's shift count follows the longest
+   chains 2 and 4 did, and the tester's shift count follows the longest
    chain.
 4. Route the changed nets incrementally on the routed database, with every
    cell locked. The change's sign-off configuration keeps ``base_layers``
@@ -431,20 +450,20 @@ A metal-only change uses them as follows.
    place, so that only the metal and via masks differ.
 
 Spare cells draw no dynamic power in the base. Their inputs are constant,
-and only the spare flip-flops' clock pins toggle, 188 clock pins beside
-about 9,800 flops. The spare cells take 2,162 of the core's cells in 94
-clusters, about 30,400 um2 of its area.
+and only the spare flip-flops' clock pins toggle, 186 clock pins beside
+about 9,850 flops. The spare cells take 2,139 of the core's cells in 93
+clusters, about 30,100 um2 of its area (layout run 83).
 
 10. Known limits
 ================
 
-The design is not signed off. Sign-off run ``full13`` ended in SIGNOFF OPEN
+The design is not signed off. Sign-off run ``full15`` ended in SIGNOFF OPEN
 with 28 checks passed, the lock check among them, and one item open. The
 mutant check caught 25 of 30 mutants against 85%, and the five survivors
 change nothing at the pins (run record "Mutants that survive the
 testbench"). The checks frozen, rebuilt, levels and faults did not apply to
 that run, and record wrote the run's figures rather than comparing them.
-Setup slack is +0.321 ns and hold slack +0.047 ns, DRC with the kit's
+Setup slack is +0.369 ns and hold slack +0.027 ns, DRC with the kit's
 main, density and extra rules and LVS are clean, and the routing check
 passed. The ECO level's own run is given in section 8.
 
@@ -452,27 +471,29 @@ The figures above carry the limits below.
 
 * The sign-off parasitics leave the metal fill out. The project's fill
   check bounds its coupling by timing the fill as grounded shapes, and every
-  slack stays met with it (smallest setup +0.249 ns, smallest hold
-  +0.031 ns in the shift mode, layout run 75). At the readout ports the
+  slack stays met with it (smallest setup +0.237 ns, smallest hold
+  +0.010 ns in the shift mode, layout run 83). At the readout ports the
   grounded fill delays ``dout_clk`` more than the words, so there the two
   extractions are the two bounds, and both are met.
-* The thinnest margins of ``full13`` are hold at +0.047 ns in the shift
-  mode (``hit_in[5]`` to its sampler, section 5) and +0.073 ns in the
+* The thinnest margins of ``full15`` are hold at +0.027 ns in the shift
+  mode (``hit_in[8]`` to its sampler, section 5) and +0.070 ns in the
   functional mode (a BIST collar's address into its SRAM), both at the fast
-  corner, and setup at +0.321 ns (an engine's read data to its write data)
-  and +0.430 ns (the ``dout_frame`` late budget), both at the slow corner.
-* Global routing of layout run 75 ends its stage 11 tracks over the
-  pin-access reserve in 11 gcells, all with free tracks (7 on layout run
+  corner, and setup at +0.369 ns (an engine's read data to its write data)
+  and +0.389 ns (the ``dout[11]`` late budget), both at the slow corner.
+* Global routing of layout run 83 ends its stage 36 tracks over the
+  pin-access reserve in 33 gcells (11 on layout run 75, 7 on layout run
   71, none on run 69). Detailed routing leaves no violation, and the
-  routing check and DRC of sign-off run ``full13`` passed. Nine of them
-  are single TopMetal1 tracks over the macros, where the reserve leaves one
-  track a gcell; a base without that reserve ended global routing with
-  none, but left a later metal-only change too few free tracks there
-  (ECO 1 moved 185 nets against its goal of 150), so the reserve stays.
+  routing check and DRC of sign-off run ``full15`` passed. Twenty-four of the gcells lie at the
+  west ends of the array's channels, with 26 horizontal tracks, eight over
+  the macros, each a single TopMetal1 track where the reserve leaves one
+  track a gcell, and one in the south strip. A base without that reserve
+  ended global routing with none, but left a later metal-only change too
+  few free tracks over the macros (ECO 1 moved 185 nets against its goal
+  of 150), so the reserve stays.
 * The timing models of the hand-off views differ from the flat timing of
-  the final netlist by up to 52 ps at the ``spi_cs_n`` setup and hold
-  checks (read-back of the views of layout runs 69, 71 and 75; up to 97 ps
-  on layout run 46), against 20 ps elsewhere.
+  the final netlist by up to 53 ps at the ``spi_cs_n`` setup and hold
+  checks (read-back of the views of layout runs 69, 71, 75 and 83; up to
+  97 ps on layout run 46), against 20 ps elsewhere.
 * 1,034 DRC markers where a bond pad meets its pad cell lie inside black
   boxes and were not counted.
 * The antenna check could not judge the inputs of the bond pads and of
@@ -485,7 +506,7 @@ The figures above carry the limits below.
   virus", section 11).
 * Power rests on activity from a run without cell delays, so glitch power
   is left out.
-* 48 of the 33,240 compare points of the equivalence with the RTL rest on
+* 48 of the 33,345 compare points of the equivalence with the RTL rest on
   20,000 random cycles rather than a proof.
 * The pad ring differs from the Rishikesh-SYNC specification, section 14.3,
   in three places (the Rishikesh-SYNC pinout, section 5). The west VDD and

@@ -772,7 +772,7 @@ the SRAM and are checked on the routed layout.
        ``dout_clk`` pad.
      - Same pad type and load, registers on one branch. The last repair
        centres each word between its setup and hold checks (layout run
-       75: at least +0.430 ns of setup and +0.644 ns of hold).
+       83: at least +0.389 ns of setup and +0.563 ns of hold).
    * - ``spi_miso``
      - Launched on the falling edge and valid 40 ns before the next rising
        edge, which leaves 10 ns.
@@ -838,10 +838,12 @@ range. The counts include the 94 pads and 13 macros.
 
 The die is square. It was fixed at RTL freeze by the larger of the pad ring
 and a core at 52% starting utilization, and it never grows afterwards. The
-RTL was frozen at commit 4ae497c, the last commit that changes ``rtl/``; a
-later RTL change needs a reason from a report, a review or a failing test.
-The table below derives both sizes from the pad cells' LEF and the
-synthesized netlist of that RTL.
+RTL was frozen at commit 4ae497c. A later RTL change needs a reason from a
+report, a review or a failing test, and the last commit that changes
+``rtl/``, 4dafd3b, changed the packer and derandomizer for the failing
+extraction-rate checks of the testbench. The table below derives both
+sizes from the pad cells' LEF and the synthesized netlist of the frozen
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -973,8 +975,8 @@ the array's ends. The table below derives the array's place and sizes.
 - Decoupling cells (``sg13g2_decap_8``, 35.5 fF between VDD and VSS at the
   typical corner) take the middle 56% of each free gap in the engines'
   channels, the front-end strips, the control strip and around the clock
-  root, before detailed routing, and at least 800 pF in all. Layout runs 74
-  and 75 placed 24,638 of them, 874.6 pF (section 16.2). At half of each gap, as
+  root, before detailed routing, and at least 800 pF in all. Layout run 83
+  placed 24,553 of them, 871.6 pF (section 16.2). At half of each gap, as
   up to release 1.2, the spare cells and the slew repair's buffers left
   767.7 pF (layout run 73).
 
@@ -993,6 +995,11 @@ and the slew repair's buffers the rest (record "Runs 72 to 74: spare cells,
 the data-net slew limit and the full rule deck"). Nine of the eleven are
 single TopMetal1 tracks over the macros, where global routing counts two
 tracks a gcell and the 15% reserve, taken in whole tracks, leaves one.
+Layout run 83 (release 1.4), whose changed packer moved the global
+placement, ends it with 36 tracks over in 33 gcells: 26 horizontal tracks
+at the west ends of the west column's channels, 8 single TopMetal1 tracks
+over the macros and one in the south strip (record "Runs 82 and 83: the
+packer's hold-back and the hit inputs' sampling spread").
 Without that reserve layout run 76 ended global routing with no overflow,
 but ECO 1 on it moved 185 nets, over its goal of 150, so TopMetal1 keeps
 its reserve (same record, sections 7 and 8). Holding the MBIST nets below
@@ -1176,8 +1183,9 @@ listed below.
 - No grid, ring or strap over the keep-out.
 - Decoupling cells between the rails in the channels, the front-end strips,
   the control strip and around the clock root (section 14.2): 23,257
-  ``sg13g2_decap_8`` cells, 825.6 pF, in layout run 69, and 24,638 cells,
-  874.6 pF, in layout runs 74 and 75. Their capacitance, 35.5 fF a cell (17.9 fF
+  ``sg13g2_decap_8`` cells, 825.6 pF, in layout run 69, 24,638 cells,
+  874.6 pF, in layout runs 74 and 75, and 24,553 cells, 871.6 pF, in layout
+  run 83. Their capacitance, 35.5 fF a cell (17.9 fF
   for ``sg13g2_decap_4``), comes from an AC
   simulation of the kit's cell netlist at 1.2 V and 27 °C with the kit's
   typical models (``scripts/decap_capacitance.sp``). It acts between VDD

@@ -128,6 +128,15 @@ The table below gives each survivor and the reason.
        described above also had these flags of every engine, and the second
        synchronizer stage of every odd-slot sampler, without reset.
 
+Release 1.4's whole sign-off run ``full15`` drew the same mutants, with the
+draws from the 11th on numbered one higher (the clock gate 12, the
+synchronizer 13, the input-valid bit 24 and channel 44's entry 27), and
+again caught 25 of 30 and 18 of 20. The reason given for the input-valid
+bit holds for the changed packer, which still sends at least one word in
+every cycle from a frame's header to its last word and two words in a
+cycle in which it is not ready; a header that leaves as the second word of
+its pair is admitted without reading the bit.
+
 The check's prover settles none of these within its time, so they count as
 survivors. The bars allow for such survivors, and these five leave the draw
 over all modules one short.
