@@ -124,6 +124,11 @@ E8   ECO 1 stage on run 80       not timed    not timed    not timed   n/a      
 80d  route, host nets below TM1  n/a          n/a          n/a         11        0      n/a
 81   GDS, release run stopped    +0.432       0.0          +0.047      4         0      not kept
 E9   ECO 1 stage on run 81       not timed    not timed    not timed   n/a       0      not kept
+82   GDS, new packer             +0.369       0.0          -0.001      36        0      not kept
+82a  last repair again on 82     +0.369       0.0          +0.027      n/a       0      not kept
+E10  ECO 1 stage on run 82a      not timed    not timed    not timed   n/a       0      not kept
+83   GDS, clean checkout         +0.369       0.0          +0.027      36        0      2,254,430
+E11  ECO 1 on run 83             +0.369       0.0          +0.025      n/a       0      not kept
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -248,6 +253,17 @@ nets rerouted, over the ECO's 150. Run 81 is the release run on commit
 a copy of its final layout, had changed as many start nets as E8; its
 figures are sign-off's timing before the last repair. Commit 3eb8731
 takes the change back (record, section 10).
+Runs 82 and 82a built the changed packer and derandomizer with release
+1.3's flow in a scratch copy (record "Runs 82 and 83: the packer's
+hold-back and the hit inputs' sampling spread"). Run 82's figures are
+sign-off's timing of its final layout, whose miss is a data input in the
+shift mode, and run 82a ran its last repair again with the delay cell that
+now mends it. Run E10 is ECO 1's stage on run 82a with the parasitics of
+that timing run; the sign-off command's ``goals`` check on it counted 45
+cells added and 104 nets rerouted. Run 83 is ``make signoff`` on a clean
+checkout of commit 1ebb2f3, the release run of release 1.4, with the whole
+sign-off ``full15``, and run E11 is ECO 1's stage on it in the same release
+run with ``eco1-f`` (record "Whole sign-off runs", section 14).
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.
@@ -279,6 +295,8 @@ against the core of 3.928 mm2.
   on the routed layout, and run E3 on layout run 74.
 * ``72_spare_cells.rst``: runs 72 to 74, the spare cells, the data-net slew
   limit, the kit's extra DRC rules and the supply straps.
+* ``82_extraction_rate.rst``: runs 82 and 83, the packer's hold-back after
+  a three-word last group and the hit inputs' sampling spread.
 * ``fill_margin.rst``: the metal fill's effect on slack.
 * ``views.rst``: the hand-off views and their read-back.
 * ``signoff.rst``: the whole sign-off runs.

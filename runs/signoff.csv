@@ -4,20 +4,20 @@ rishikesh_sync,bench_packer_hits_per_cycle,3
 rishikesh_sync,bench_workload_cycles,20036
 rishikesh_sync,bench_workload_end_ns,150985
 rishikesh_sync,bench_workload_start_ns,8391
-rishikesh_sync,cell_area_um2,996655
+rishikesh_sync,cell_area_um2,1.00296e+06
 rishikesh_sync,core_area_um2,3.92753e+06
 rishikesh_sync,die_area_um2,7.41473e+06
-rishikesh_sync,excepted_endpoints,2116
+rishikesh_sync,excepted_endpoints,2136
 rishikesh_sync,exceptions,28
-rishikesh_sync,hold_slack_ns,0.047054
+rishikesh_sync,hold_slack_ns,0.027114
 rishikesh_sync,max_delays_ns,13.102
 rishikesh_sync,multicycles,-1
 rishikesh_sync,period_ns,7.102
-rishikesh_sync,power_mw,252.968
-rishikesh_sync,setup_slack_ns,0.32122
-rishikesh_sync,synth_cells,28804
-rishikesh_sync,timed_endpoints,94712
-rishikesh_sync,wire_length_um,4.23157e+06
+rishikesh_sync,power_mw,253.661
+rishikesh_sync,setup_slack_ns,0.368956
+rishikesh_sync,synth_cells,28949
+rishikesh_sync,timed_endpoints,95020
+rishikesh_sync,wire_length_um,4.32724e+06
 rishikesh_sync_eco1,bench_hist_updates_per_cycle,12
 rishikesh_sync_eco1,bench_packer_hits_per_cycle,3
 rishikesh_sync_eco1,bench_workload_cycles,20036

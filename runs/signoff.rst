@@ -710,3 +710,87 @@ had ended passed (among them ``slack`` 57 of 57, ``clocks``, ``power``,
 and LVS had not ended, and no sign-off figure of it was kept. Commit
 3eb8731 takes the hook back, so the flow builds run 75's layout again and
 release 1.3 (commit f09c4ef) stays the release.
+
+
+14. Release 1.4: the new packer's base and ECO 1 on it
+------------------------------------------------------
+
+The release run is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of commit 1ebb2f3 beside the locked limits, with ``build/`` an empty
+folder, on 8 threads. Two earlier starts were stopped by their process
+groups: one on commit 50e34fa after its base layout, which the last
+repair's data-input step of commit 3eaceb7 then changed, and one on
+3eaceb7 13 minutes in, when the testbench's 15-hit rate check of commit
+1ebb2f3 was ready; nothing of them was kept but the first's DEF, which
+equals layout run 82's. The run built layout run 83, whose final DEF
+equals run 82a's (sha256 2839411...). Its whole sign-off ``full15``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 147 s
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  slack        57 of 57 items passed, 288 s
+    PASS  clocks       21 of 21 items passed, 409 s
+    PASS  power        4 of 4 items passed, 718 s
+    PASS  ir           2 of 2 items passed, 1005 s
+    PASS  routing      6 of 6 items passed, 1126 s
+    PASS  rtl          7 of 7 items passed, 1362 s
+    OPEN  mutants      1 of 2 items passed, 1509 s
+    PASS  lvs          24 of 24 items passed, 1945 s
+    PASS  drc          3 of 3 items passed, 5669 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.369 ns (slow corner, ``func`` and ``mbist``, an
+engine's read data to its write data), +0.389 ns at the output port
+(``dout[11]``), hold +0.027 ns (``shift``, fast corner, ``hit_in[8]`` to
+its sampler) and +0.070 ns in ``func``, +0.563 ns at the output port;
+power 253.66 mW; static drop 0.627% on VDD (7.53 mV) and 0.712% on VSS
+(8.54 mV); cell area 1,002,964 um2 without fill and macros; signal wire
+length 4.33 m; no router violation; DRC with the main, density and extra
+rules (863 rules) without a marker in 5,669 s; LVS clean. The mutant draw
+caught 25 of 30 and 18 of 20, as on release 1.3. The 1,034 markers where a
+bond pad meets its I/O cell lie inside black boxes and are not counted, as
+before.
+
+The make was stopped by its process group once the base's sign-off had
+ended, and the rest of its recipe ran by hand from the same checkout, the
+base's project checks beside ECO 1's layout (``make eco1-gds``), which
+the recipe runs one after the other, to start the ECO level's sign-off
+about 20 minutes sooner. The commands, options and output folders are
+those of the recipe.
+
+The base's project checks all passed on run 83: the clock report of every
+tree with the 186 spare flops among the ``clk`` sinks (insertion 2.716 ns,
+skew 0.383 ns on ``spi_sclk`` and 0.337 ns on ``clk`` at the slow corner,
+``CLOCK PASS``), the floorplan check with the spare clusters on the placed
+and routed DEF, the X, MBIST and scan shift simulations on the placed and
+final netlists (8 chains of 1,232 and 1,233 flops, no mismatch), the slack
+with the fill (smallest +0.237 ns setup and +0.010 ns hold, the latter
+``hit_in[8]`` to its sampler in the shift mode at the fast corner), the
+views' read-back (117 passed, none failed, 4 open, ``spi_cs_n`` up to
+52.6 ps), the pinout check (12 of 12 rules), the IR report (at 1.25 times
+the power 0.784% on VDD and 0.889% on VSS, the north VDD pad at 76.5 mA),
+the current density check (worst ratio 0.533 on VDD's Metal1 and 0.449 on
+VSS's Metal1), the slew report (none of 37,882 data nets over 1.0 ns) and
+the hit inputs' sampling spread (at most 0.313 ns, the rising stages at the
+slow corner, against 0.444 ns).
+
+ECO 1's unchanged stage then ran on run 83 (run E11), with the same final
+DEF as run E10, and its sign-off ``eco1-f`` followed. When this record was
+written it had passed 27 checks, among them ``frozen`` (7 of 7), ``slack``
+(57 of 57, setup +0.369 ns, hold +0.025 ns), ``power``, ``ir``,
+``routing``, ``rtl`` and ``lvs``, with ``mutants`` open as on the base, and
+its DRC with the extra rules was still running after 92 minutes in the
+longest part of the maximal set (81 minutes on the base). The ECO level's
+project checks that do not read the sign-off's report passed: the clock
+report, the routed floorplan check, the final netlist's X, MBIST and scan
+shift simulations (chains 2 and 4 at 1,233 and 1,234 flops), the pinout
+check, the slew report (none of 37,927 data nets over 1.0 ns), the hit
+inputs' sampling spread (at most 0.313 ns) and the spare map (0 gaps). The
+slack with the fill, the views' read-back, the IR report and the current
+density check wait for the report and had not run. ``runs/signoff.csv``
+holds ``full15``'s 19 figures for the base and still ``eco1-d``'s for the
+ECO level.
