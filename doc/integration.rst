@@ -16,9 +16,11 @@ Rishikesh-SYNC interface.
 
 The layout figures below come from the final layout of release 1.4,
 layout run 83, and its whole sign-off run ``full15``. Layout run 83 was
-built by ``make signoff`` from a clean checkout of commit 1ebb2f3, and the
-same release run built ECO 1 as layout run E11 with its sign-off run
-``eco1-f`` (section 8).
+built by ``make signoff`` from a clean checkout of commit 1ebb2f3. The
+release run made again from a clean checkout of the same commit built the
+same final DEF (layout run 84), whose sign-off run ``full16`` gave the same
+figures, and built ECO 1 on it as layout run E12 with its sign-off run
+``eco1-g`` (section 8).
 
 
 1. Supplies and power-up
@@ -410,8 +412,12 @@ That is the IO supply's worst case, above the 44.2 mW of all pads under
 the power virus (section 7), and the IO supply must be rated for it. The
 core's power and IR drop figures stand, because the power virus never
 idles the port, and the line test adds two flip-flops and 43 other cells
-(33 gates and 10 repair buffers) to the core on layout run 83. The ECO level's own sign-off run measured the power virus within
-0.1 mW of the base's.
+(33 gates and 10 repair buffers) to the core on layout run 83. The ECO
+level's own sign-off run ``eco1-g`` measured the power virus at
+253.68 mW, 0.02 mW above the base's, with the same static IR drop (0.63%
+on VDD, 0.71% on VSS), and passed every check but the mutant item that it
+shares with the base: setup +0.369 ns, hold +0.025 ns, 45 cells added and
+104 nets rerouted, DRC with the kit's extra rules and LVS clean.
 
 9. Spare cells and metal-only changes
 =====================================

@@ -146,8 +146,11 @@ the ECO's goals of 70 and 150. Global routing's overflow on the new base
 therefore does not stand in ECO 1's way.
 
 The release run's stage on run 83 (run E11) gave the same final DEF as
-run E10, so the same 45 cells and 104 nets; the ``goals`` check of its own
-sign-off ``eco1-f`` comes after its DRC (record "Whole sign-off runs",
-section 14). ECO 1's two flops end chains 2 and 4 (1,233 and 1,234 flops), and
+run E10, so the same 45 cells and 104 nets. Its sign-off ``eco1-f`` was
+stopped before its report; the release run made again gave ECO 1's stage
+on the same base DEF as run E12, whose sign-off ``eco1-g`` ended in
+SIGNOFF OPEN with 29 checks passed, ``goals`` counting the same 45 cells
+and 104 nets, and the mutant item open (record "Whole sign-off runs",
+section 15). ECO 1's two flops end chains 2 and 4 (1,233 and 1,234 flops), and
 its 33 gates, 2 flops and 9 of its 10 repair buffers map onto 65 spare
 cells of 12 clusters, the worst 101 um from its loads, with no gap.

@@ -129,6 +129,8 @@ E9   ECO 1 stage on run 81       not timed    not timed    not timed   n/a      
 E10  ECO 1 stage on run 82a      not timed    not timed    not timed   n/a       0      not kept
 83   GDS, clean checkout         +0.369       0.0          +0.027      36        0      2,254,430
 E11  ECO 1 on run 83             +0.369       0.0          +0.025      n/a       0      not kept
+84   GDS, clean checkout again   +0.369       0.0          +0.027      36        0      2,254,430
+E12  ECO 1 on run 84             +0.369       0.0          +0.025      n/a       0      2,255,000
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -263,7 +265,11 @@ that timing run; the sign-off command's ``goals`` check on it counted 45
 cells added and 104 nets rerouted. Run 83 is ``make signoff`` on a clean
 checkout of commit 1ebb2f3, the release run of release 1.4, with the whole
 sign-off ``full15``, and run E11 is ECO 1's stage on it in the same release
-run with ``eco1-f`` (record "Whole sign-off runs", section 14).
+run with ``eco1-f``, which was stopped before its report (record "Whole
+sign-off runs", section 14). Run 84 is the release run made again on a
+clean checkout of commit 1ebb2f3, with the same final DEF as run 83 and the
+whole sign-off ``full16``, and run E12 is ECO 1's stage on it with
+``eco1-g`` (same record, section 15).
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.

@@ -23,17 +23,17 @@ rishikesh_sync_eco1,bench_packer_hits_per_cycle,3
 rishikesh_sync_eco1,bench_workload_cycles,20036
 rishikesh_sync_eco1,bench_workload_end_ns,150985
 rishikesh_sync_eco1,bench_workload_start_ns,8391
-rishikesh_sync_eco1,cell_area_um2,997216
+rishikesh_sync_eco1,cell_area_um2,1.00353e+06
 rishikesh_sync_eco1,core_area_um2,3.92753e+06
 rishikesh_sync_eco1,die_area_um2,7.41473e+06
-rishikesh_sync_eco1,excepted_endpoints,2116
+rishikesh_sync_eco1,excepted_endpoints,2136
 rishikesh_sync_eco1,exceptions,28
-rishikesh_sync_eco1,hold_slack_ns,0.047059
+rishikesh_sync_eco1,hold_slack_ns,0.025244
 rishikesh_sync_eco1,max_delays_ns,13.102
 rishikesh_sync_eco1,multicycles,-1
 rishikesh_sync_eco1,period_ns,7.102
-rishikesh_sync_eco1,power_mw,252.997
-rishikesh_sync_eco1,setup_slack_ns,0.321219
-rishikesh_sync_eco1,synth_cells,28809
-rishikesh_sync_eco1,timed_endpoints,94730
-rishikesh_sync_eco1,wire_length_um,4.24226e+06
+rishikesh_sync_eco1,power_mw,253.678
+rishikesh_sync_eco1,setup_slack_ns,0.368958
+rishikesh_sync_eco1,synth_cells,28973
+rishikesh_sync_eco1,timed_endpoints,95038
+rishikesh_sync_eco1,wire_length_um,4.3358e+06

@@ -794,3 +794,86 @@ slack with the fill, the views' read-back, the IR report and the current
 density check wait for the report and had not run. ``runs/signoff.csv``
 holds ``full15``'s 19 figures for the base and still ``eco1-d``'s for the
 ECO level.
+
+
+15. Release 1.4 again, to the end of ECO 1's level
+---------------------------------------------------
+
+ECO 1's sign-off ``eco1-f`` of section 14 ran every check, the last being
+``goals``, and was stopped with its workplace before it wrote its report
+and verdict, so it gave none. Its build folder did not survive, and the
+release run was made again: ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of commit 1ebb2f3 beside the locked limits, with ``build/`` an
+empty folder, on 8 threads, from 21:57 to 00:30 (2 h 32 min).
+
+Synthesis and the base's layout gave layout run 84, whose final DEF after
+the last repair equals run 83's (sha256 2839411...). Its whole sign-off
+``full16`` ran from 22:15 to 23:22 and repeated ``full15``: the same 28
+checks passed, ``mutants`` open with 25 of 30 and 18 of 20 caught, and the
+same 19 figures, which ``--record`` wrote to ``runs/signoff.csv`` without a
+change. DRC with the main, density and extra rules (863 rules) passed in
+3,940 s, LVS in 1,417 s.
+
+The make was stopped by its process id once ``full16`` had started (the
+sign-off's own process went on), and the rest of the recipe ran by hand
+from the same checkout with its commands, options and output folders, in
+another order: ``make eco1-gds`` from 22:25, once ``full16``'s
+``parasitics`` check had written the parasitics that ECO 1's stage reads;
+ECO 1's whole sign-off when ``full16`` had ended; the base's project checks
+beside it, then the ECO level's checks that do not read its report, then,
+once it had ended, those that do (the slack with the fill, the views'
+read-back, the IR report and the current density check). Every make of
+them ended with exit 0.
+
+ECO 1's stage on run 84 (run E12, final DEF sha256 480e6399...) and its
+sign-off ``eco1-g``:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  slack        57 of 57 items passed, 157 s
+    PASS  clocks       21 of 21 items passed, 211 s
+    PASS  frozen       7 of 7 items passed, 214 s
+    PASS  power        4 of 4 items passed, 390 s
+    PASS  routing      6 of 6 items passed, 528 s
+    PASS  rtl          7 of 7 items passed, 530 s
+    PASS  ir           2 of 2 items passed, 582 s
+    OPEN  mutants      1 of 2 items passed, 784 s
+    PASS  lvs          24 of 24 items passed, 1500 s
+    PASS  drc          3 of 3 items passed, 3533 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rishikesh_sync_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.369 ns (slow corner, ``func`` and ``mbist``, the
+same engine path as the base), +0.557 ns at the output port
+(``dout[11]``), hold +0.025 ns (``shift``, fast corner, ``hit_in[8]`` to
+its sampler) and +0.070 ns in ``func``; ``frozen`` with no change but the
+two new flops; ``goals`` with 45 cells added and 104 nets rerouted
+(against 70 and 150), as on runs E10 and E11; power 253.68 mW (209.5 mW
+without the pads), 0.02 mW above the base; static drop 0.628% on VDD
+(7.53 mV) and 0.712% on VSS (8.54 mV); cell area 1,003,534 um2 without
+fill and macros, utilization 57.4%; signal wire length 4.34 m; no router
+violation; ``clock_skew_ns`` 0.754 ns; DRC with the main, density and
+extra rules (863 rules) without a marker, LVS clean. The mutant draw
+caught 25 of 30 and 18 of 20, the base's survivors.
+
+The base's project checks on run 84 gave every figure of section 14 again.
+The ECO level's project checks all passed on run E12: the clock report
+(insertion 2.717 ns, skew 0.383 ns on ``spi_sclk`` and 0.335 ns on
+``clk`` at the slow corner), the routed floorplan check, the final
+netlist's X, MBIST and scan shift simulations (chains 2 and 4 at 1,233 and
+1,234 flops, no mismatch), the pinout check (12 of 12 rules), the slew
+report (none of 37,927 data nets over 1.0 ns), the hit inputs' sampling
+spread (at most 0.313 ns, the rising stages at the slow corner, against
+0.444 ns), the spare map (33 gates, 2 flops and 9 of 10 repair buffers on
+65 spare cells of 12 clusters, the worst 101 um from its loads, 0 gaps),
+the slack with the fill (smallest +0.232 ns setup and +0.0085 ns hold, the
+latter ``hit_in[8]`` to its sampler in the shift mode at the fast
+corner), the views' read-back (117 passed, none failed, 4 open,
+``spi_cs_n`` up to 52.6 ps), the IR report (at 1.25 times the power
+0.784% on VDD and 0.890% on VSS, the north VDD pad at 76.5 mA) and the
+current density check (worst ratio 0.533 on VDD's Metal1 and 0.449 on
+VSS's Metal1). ``runs/signoff.csv`` holds ``full16``'s figures for the
+base, equal to ``full15``'s, and ``eco1-g``'s for the ECO level.
