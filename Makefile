@@ -19,7 +19,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
         placed-timing picture gds fill fill-timing clock-report congestion decap-capacitance \
         pinout pinout-check check-floorplan-routed ir-report current-density signoff clean \
         eco1-gds eco-bench eco-picture slew-report hit-spread spare-table eco-spare-map \
-        spare-picture
+        spare-picture pad-ring-drc pad-ring-drc-bad-input
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -173,6 +173,28 @@ decap-capacitance:
 	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit scripts/decap_capacitance.sp build/decap/
 	cd build/decap && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp | grep farad
 
+# The kit's main and extra rule decks on the I/O ring with the pad cells'
+# own layout, which sign-off's rule check takes as black boxes; markers that
+# the kit's cells give alone are listed and not counted (scripts/pad_ring_drc.py)
+PAD_RING_GDS  ?= $(FINAL_LAYOUT)/6_final_filled.gds
+PAD_RING_JOBS ?= 3
+
+pad-ring-drc:
+	mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/pad_ring_drc.py --gds $(PAD_RING_GDS) --out $(CHECKS_DIR)/pad_ring_drc \
+	  --jobs $(PAD_RING_JOBS) > $(CHECKS_DIR)/pad_ring_drc.log 2>&1; status=$$?; \
+	  grep -E "^(TILE|KIT|RULE|ERROR|TOTAL|PAD RING)" $(CHECKS_DIR)/pad_ring_drc.log; test $$status -eq 0
+
+# The same check on a copy with a second array of cuts over one VDD pad's
+# pin: it must find TV2.a in the tile of that pad
+pad-ring-drc-bad-input:
+	mkdir -p $(CHECKS_DIR)/pad_ring_bad
+	$(KLAYOUT_PYTHON) scripts/pad_ring_bad_input.py $(PAD_RING_GDS) $(CHECKS_DIR)/pad_ring_bad/bad.gds
+	$(KLAYOUT_PYTHON) scripts/pad_ring_drc.py --gds $(CHECKS_DIR)/pad_ring_bad/bad.gds \
+	  --out $(CHECKS_DIR)/pad_ring_bad/run --only S3 --expect-rule TV2.a \
+	  > $(CHECKS_DIR)/pad_ring_bad.log 2>&1; status=$$?; \
+	  grep -E "^(TILE|RULE|ERROR|TOTAL|PAD RING)" $(CHECKS_DIR)/pad_ring_bad.log; test $$status -eq 0
+
 # ----------------------------------------------------------------------------
 # Full sign-off with the project's own scripts, outside CI
 # ----------------------------------------------------------------------------
@@ -276,10 +298,10 @@ ECO1_CHECKS = FINAL_LAYOUT=$(ECO1_LAYOUT) SIGNOFF_OUT=$(ECO1_SIGNOFF) CHECKS_DIR
 # at 0, and its verdict at OPEN.
 BASE_CHECKS := clock-report check-floorplan check-floorplan-routed netlist-xcheck netlist-mbist \
   scan-shift fill-timing views scan-shift-final netlist-xcheck-final netlist-mbist-final \
-  pinout-check ir-report current-density slew-report hit-spread
+  pinout-check ir-report current-density slew-report hit-spread pad-ring-drc pad-ring-drc-bad-input
 ECO1_CHECK_TARGETS := clock-report check-floorplan-routed fill-timing views scan-shift-final \
   netlist-xcheck-final netlist-mbist-final pinout-check ir-report current-density slew-report \
-  hit-spread eco-spare-map
+  hit-spread eco-spare-map pad-ring-drc
 
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
