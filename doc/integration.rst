@@ -14,13 +14,11 @@ The die is 2,723 um square with 94 pads, and every pad's place is given in
 the Rishikesh-SYNC pinout. The ports and registers are given in the
 Rishikesh-SYNC interface.
 
-The layout figures below come from the final layout of release 1.4,
-layout run 83, and its whole sign-off run ``full15``. Layout run 83 was
-built by ``make signoff`` from a clean checkout of commit 1ebb2f3. The
-release run made again from a clean checkout of the same commit built the
-same final DEF (layout run 84), whose sign-off run ``full16`` gave the same
-figures, and built ECO 1 on it as layout run E12 with its sign-off run
-``eco1-g`` (section 8).
+The layout figures below come from the final layout of release 1.5,
+layout run 86, and its whole sign-off run ``full17``. Layout run 86 was
+built by ``make signoff`` from a clean checkout of commit 8e782ed, which
+also built ECO 1 on it as layout run E13 with its sign-off run ``eco1-h``
+(section 8).
 
 
 1. Supplies and power-up
@@ -89,46 +87,46 @@ runs. The ``clk`` pad stretches the high phase by about 0.55 ns at the slow
 corner. The tree compensates for this at the falling-edge samplers (the
 Rishikesh-SYNC specification, section 11.3), so the board need not.
 
-The clock trees' figures on layout run 83 (``make clock-report``) are
+The clock trees' figures on layout run 86 (``make clock-report``) are
 given below, against limits of 3.5 ns of insertion and 0.6 ns of skew. Each
 is measured from the clock's pad pin to every sink at its active edge, over
 10,004 sinks of ``clk`` (10,103 in ``shift``, with the SPI registers), the
 186 spare flops among them, and 99 of ``spi_sclk``. Which pin and edge each
 sink is taken at is given in the Rishikesh-SYNC specification, section
-11.3. The sign-off command's own ``clock_skew_ns`` reads 0.752 ns, because
+11.3. The sign-off command's own ``clock_skew_ns`` reads 0.753 ns, because
 it takes the scan lockup latches where they open.
 
 ==========================  ==============  ==============  ==============
 Figure                      Slow corner     Typical         Fast corner
 ==========================  ==============  ==============  ==============
-``clk`` insertion delay     2.716 ns        1.703 ns        1.159 ns
-``clk`` skew, every mode    0.337 ns        0.215 ns        0.162 ns
-``spi_sclk`` skew           0.383 ns        0.234 ns        0.142 ns
+``clk`` insertion delay     2.711 ns        1.701 ns        1.160 ns
+``clk`` skew, every mode    0.326 ns        0.217 ns        0.165 ns
+``spi_sclk`` skew           0.388 ns        0.237 ns        0.143 ns
 ==========================  ==============  ==============  ==============
 
-The 17 output registers are within 0.013 ns of their mean clock arrival,
+The 17 output registers are within 0.014 ns of their mean clock arrival,
 0.025 ns from the first to the last, at the slow corner (clock arrival at
-their clock pins in sign-off run ``full15``).
+their clock pins in sign-off run ``full17``).
 
 Two channels that see one instant at their pads give it the same fine phase
 unless a slot boundary falls between their sampling offsets, the data
 delay from the pad to a first sampler stage less that stage's clock
 arrival. The table below gives the offsets of the 48 rising-edge and the
-48 falling-edge first stages on layout run 83 with the parasitics of
-sign-off run ``full15`` (``make hit-spread``), against the specification's
+48 falling-edge first stages on layout run 86 with the parasitics of
+sign-off run ``full17`` (``make hit-spread``), against the specification's
 budget of 0.444 ns for the spread of each group.
 
 ==========  ===================  ==================  ==================
 Corner      Data delay           Offsets, rising     Offsets, falling
 ==========  ===================  ==================  ==================
-Slow        3.226 to 3.491 ns    spread 0.313 ns     spread 0.260 ns
-Typical     2.038 to 2.191 ns    spread 0.194 ns     spread 0.167 ns
-Fast        1.387 to 1.476 ns    spread 0.136 ns     spread 0.124 ns
+Slow        3.226 to 3.491 ns    spread 0.313 ns     spread 0.258 ns
+Typical     2.038 to 2.191 ns    spread 0.185 ns     spread 0.179 ns
+Fast        1.387 to 1.476 ns    spread 0.133 ns     spread 0.134 ns
 ==========  ===================  ==================  ==================
 
 The shortest data delay is ``hit_in[46]``'s and the longest ``hit_in[26]``'s
 at every corner. At the slow corner the rising stages' clock arrivals
-spread by 0.176 ns and the falling stages' by 0.088 ns, so two channels at
+spread by 0.173 ns and the falling stages' by 0.086 ns, so two channels at
 the ends of the rising group give one pad instant different fine phases
 with a probability of 0.313 / 3.551, 9%.
 
@@ -143,21 +141,21 @@ with matched lengths, since board skew reduces the 5.60 ns of setup and hold at 
 window of ±1.5 ns against the rising edge of ``dout_clk`` is defined in the
 Rishikesh-SYNC interface, section 4.2.
 
-The table below gives what sign-off run ``full15`` left of each output
+The table below gives what sign-off run ``full17`` left of each output
 budget at 10 pF. The late margin is the setup slack against the budget, and the
 early margin the hold slack.
 
 ================================================  ==============  ==============
 Budget                                            Slow corner     Fast corner
 ================================================  ==============  ==============
-``dout``, ``dout_frame``, late against +1.5 ns    +0.389 ns       +0.861 ns
-``dout``, ``dout_frame``, early against -1.5 ns   +0.563 ns       +0.903 ns
-``spi_miso``, 10 ns to the pad                    +2.596 ns       +6.770 ns
+``dout``, ``dout_frame``, late against +1.5 ns    +0.416 ns       +0.870 ns
+``dout``, ``dout_frame``, early against -1.5 ns   +0.532 ns       +0.893 ns
+``spi_miso``, 10 ns to the pad                    +2.602 ns       +6.773 ns
 ================================================  ==============  ==============
 
 A load above 10 pF is not covered by sign-off. The pads' delay tables reach
 15 pF, but a heavier load on one ``dout`` line than on ``dout_clk`` delays
-that line, and at the slow corner 0.39 ns of extra delay already leaves the
+that line, and at the slow corner 0.42 ns of extra delay already leaves the
 window. ``spi_miso`` is driven at all times, 0 when no read data is shifted,
 so it cannot share a line with another SPI slave.
 
@@ -168,19 +166,19 @@ so it cannot share a line with another SPI slave.
 The SPI format and its pin timing are given in the Rishikesh-SYNC
 interface, section 5. The budgets count from the ``spi_sclk`` edge at its
 pad, where the master sees it. The table below gives the margins that
-sign-off run ``full15`` left on the SPI pins at the slow corner, where each
+sign-off run ``full17`` left on the SPI pins at the slow corner, where each
 is smallest.
 
 ============================================  ====================
 Path                                          Margin
 ============================================  ====================
-``spi_miso`` to its pad, 10 ns budget         +2.596 ns (setup)
+``spi_miso`` to its pad, 10 ns budget         +2.602 ns (setup)
 ``spi_cs_n`` rise to the ``spi_miso`` flop    +2.96 ns (recovery)
 ``spi_mosi`` to the SPI flops                 +49.9 ns (setup)
 ============================================  ====================
 
 The spread of the ``spi_sclk`` tree over its 99 sinks, each at its active
-edge, is 0.383 ns at the slow corner on layout run 83 (section 2). On
+edge, is 0.388 ns at the slow corner on layout run 86 (section 2). On
 release 1.1 it was 0.735 ns, because ``u_spi.miso_bit``, which shifts out on
 the falling edge, came last behind the pad's slower falling edge; its
 branch now starts at the tree's root.
@@ -198,7 +196,7 @@ host then follows the rules of the Rishikesh-SYNC specification, section
 
 Scan replaces every flip-flop of the chip. The SRAM macros are not on the
 chains and are tested by the memory BIST through SPI. The table below gives
-the eight chains of layout run 83, read from the layout flow's chain
+the eight chains of layout run 86, read from the layout flow's chain
 report. Every chain has one lockup latch ahead of its falling-edge flops. On
 the chips of ECO 1, chains 2 and 4 are one flop longer (section 8).
 
@@ -252,31 +250,31 @@ sampled at the next one. The clock tree reaches the flops 2.4 to 2.7 ns
 after the pad at the slow corner, so every input that a flop samples in test
 mode passes a chain of ``sg13g2_dlygate4sd3_1`` delay cells right behind its
 pad: five behind each hit input, and six behind ``scan_en``, ``fc_bcr``,
-``fc_cal`` and ``spi_mosi`` (layout runs 46, 69, 71, 75 and 83). ``rst_n`` has none, because it
+``fc_cal`` and ``spi_mosi`` (layout runs 46, 69, 71, 75, 83 and 86). ``rst_n`` has none, because it
 is held high.
 
 The table below gives the hold margin that the chains leave at the window's
-0 ns edge, from the shift mode of sign-off run ``full15``.
+0 ns edge, from the shift mode of sign-off run ``full17``.
 
 ======================  ==============  ==============
 Input                   Slow corner     Fast corner
 ======================  ==============  ==============
-Hit inputs, worst       +0.160 ns       +0.027 ns
-``fc_bcr``              +0.618 ns       +0.250 ns
-``fc_cal``              +0.630 ns       +0.271 ns
-``scan_en``             +2.221 ns       +0.835 ns
+Hit inputs, worst       +0.159 ns       +0.027 ns
+``fc_bcr``              +0.624 ns       +0.251 ns
+``fc_cal``              +0.634 ns       +0.272 ns
+``scan_en``             +2.081 ns       +0.797 ns
 ======================  ==============  ==============
 
 The margin on the hit inputs is thin (``hit_in[8]`` is the worst). An input
 edge that reaches its pad more than 0.03 ns before the ``clk`` edge at the
 fast corner can be taken by that edge. The tester should therefore place its input edges well inside the
 window, for example 5 ns after the ``clk`` edge. The setup margins were
-taken with the edge at 10 ns, and the smallest of them, 8.38 ns on
-``scan_en`` at the slow corner (``full15``), grows by the same 5 ns.
+taken with the edge at 10 ns, and the smallest of them, 8.44 ns on
+``scan_en`` at the slow corner (``full17``), grows by the same 5 ns.
 
 Outputs change after a rising edge and are valid from 10 ns before the next
 one. The scan outputs meet this with over 28 ns to spare at the slow corner
-(``full15``).
+(``full17``).
 
 
 6. South-west keep-out
@@ -289,7 +287,7 @@ The south-west corner of the core, 250 × 250 um, is kept free for a
 radiation and process monitor. In die coordinates it spans x = 370.08 to
 620.08 um and y = 370.44 to 620.44 um. It holds a hard placement blockage
 and a routing obstruction on every metal. It has no cells, no macros and no
-power grid (floorplan check on the routed DEF of layout run 83), and no
+power grid (floorplan check on the routed DEF of layout run 86), and no
 routing crosses it.
 
 6.2 Power grid and ring around it
@@ -301,7 +299,9 @@ its VDD line (16 um) 26 to 42 um from it, on TopMetal1 along the west edge
 and on TopMetal2 along the south edge. The ring does not step round the
 keep-out inside the core. The table below gives the nearest supply wires on
 each edge of the keep-out, with the strap pitch in parentheses. These gaps
-were measured on the final DEF of layout run 83.
+were measured on the final DEF of layout run 83; the rows, macros and supply
+wires of layout run 86 are run 83's, but for the five vias that run 86 no
+longer draws inside the VDD pads.
 Every strap line is 10 um wide.
 
 =======  ==============================================  ===============
@@ -342,15 +342,15 @@ the IO supply through the abutted pad ring from the other sides. IOVDD and
 IOVSS feed no core cell or macro.
 
 The pads take 44.2 mW of the power virus's 253.7 mW at the typical corner
-with 10 pF loads (``full15``). The static IR drop of the core supply under
-the power virus is 0.627% (7.53 mV) on VDD and 0.712% (8.54 mV) on VSS
-(``full15``), against the specification's 1.6%. At 1.25 times the power the
-drops become 0.784% and 0.889%, within the budget of 2%. That analysis
+with 10 pF loads (``full17``). The static IR drop of the core supply under
+the power virus is 0.617% (7.40 mV) on VDD and 0.711% (8.53 mV) on VSS
+(``full17``), against the specification's 1.6%. At 1.25 times the power the
+drops become 0.771% and 0.889%, within the budget of 2%. That analysis
 leaves out the pads' own current and the IO supply, so neither the drop on
 IOVDD and IOVSS nor the noise of outputs switching together was analysed.
 
 The core draws 174.6 mA per rail. The table below gives each core supply
-pad's share from the IR report of sign-off run ``full15``. The north pads
+pad's share from the IR report of sign-off run ``full17``. The north pads
 carry more than the 50 mA per pad that the specification plans as a share.
 A pad's own pins can carry about 1 A, and every wire and via of the grid
 stays within its current density limit at 1.25 times the power (the
@@ -360,12 +360,12 @@ should still be kept short.
 =======  ============  ============  ============  ============  ============
 Rail     West (mA)     South 0 (mA)  South 1 (mA)  East (mA)     North (mA)
 =======  ============  ============  ============  ============  ============
-VDD      7.9           30.4          30.0          45.1          61.2
+VDD      7.9           30.2          29.4          46.7          60.5
 VSS      10.7          28.4          34.1          44.1          57.2
 =======  ============  ============  ============  ============  ============
 
-The core holds 24,553 ``sg13g2_decap_8`` cells, 871.6 pF between VDD and
-VSS at 35.5 fF a cell (layout run 83).
+The core holds 24,565 ``sg13g2_decap_8`` cells, 872.1 pF between VDD and
+VSS at 35.5 fF a cell (layout run 86).
 
 
 8. ECO 1: line test and revision 2
@@ -412,12 +412,13 @@ That is the IO supply's worst case, above the 44.2 mW of all pads under
 the power virus (section 7), and the IO supply must be rated for it. The
 core's power and IR drop figures stand, because the power virus never
 idles the port, and the line test adds two flip-flops and 43 other cells
-(33 gates and 10 repair buffers) to the core on layout run 83. The ECO
-level's own sign-off run ``eco1-g`` measured the power virus at
-253.68 mW, 0.02 mW above the base's, with the same static IR drop (0.63%
+(33 gates and 10 repair buffers) to the core on layout run 86. The ECO
+level's own sign-off run ``eco1-h`` measured the power virus at
+253.73 mW, 0.02 mW above the base's, with the same static IR drop (0.62%
 on VDD, 0.71% on VSS), and passed every check but the mutant item that it
-shares with the base: setup +0.369 ns, hold +0.025 ns, 45 cells added and
-104 nets rerouted, DRC with the kit's extra rules and LVS clean.
+shares with the base: setup +0.257 ns, hold +0.027 ns, 45 cells added and
+106 nets rerouted, DRC with the kit's extra rules and LVS clean, and the
+I/O ring rule check with no marker counted.
 
 9. Spare cells and metal-only changes
 =====================================
@@ -458,18 +459,18 @@ A metal-only change uses them as follows.
 Spare cells draw no dynamic power in the base. Their inputs are constant,
 and only the spare flip-flops' clock pins toggle, 186 clock pins beside
 about 9,850 flops. The spare cells take 2,139 of the core's cells in 93
-clusters, about 30,100 um2 of its area (layout run 83).
+clusters, about 30,100 um2 of its area (layout run 86, placed as run 83).
 
 10. Known limits
 ================
 
-The design is not signed off. Sign-off run ``full15`` ended in SIGNOFF OPEN
+The design is not signed off. Sign-off run ``full17`` ended in SIGNOFF OPEN
 with 28 checks passed, the lock check among them, and one item open. The
 mutant check caught 25 of 30 mutants against 85%, and the five survivors
 change nothing at the pins (run record "Mutants that survive the
 testbench"). The checks frozen, rebuilt, levels and faults did not apply to
 that run, and record wrote the run's figures rather than comparing them.
-Setup slack is +0.369 ns and hold slack +0.027 ns, DRC with the kit's
+Setup slack is +0.257 ns and hold slack +0.027 ns, DRC with the kit's
 main, density and extra rules and LVS are clean, and the routing check
 passed. The ECO level's own run is given in section 8.
 
@@ -477,31 +478,42 @@ The figures above carry the limits below.
 
 * The sign-off parasitics leave the metal fill out. The project's fill
   check bounds its coupling by timing the fill as grounded shapes, and every
-  slack stays met with it (smallest setup +0.237 ns, smallest hold
-  +0.010 ns in the shift mode, layout run 83). At the readout ports the
+  slack stays met with it (smallest setup +0.148 ns, smallest hold
+  +0.011 ns in the shift mode, layout run 86). At the readout ports the
   grounded fill delays ``dout_clk`` more than the words, so there the two
   extractions are the two bounds, and both are met.
-* The thinnest margins of ``full15`` are hold at +0.027 ns in the shift
-  mode (``hit_in[8]`` to its sampler, section 5) and +0.070 ns in the
+* The thinnest margins of ``full17`` are hold at +0.027 ns in the shift
+  mode (``hit_in[8]`` to its sampler, section 5) and +0.069 ns in the
   functional mode (a BIST collar's address into its SRAM), both at the fast
-  corner, and setup at +0.369 ns (an engine's read data to its write data)
-  and +0.389 ns (the ``dout[11]`` late budget), both at the slow corner.
-* Global routing of layout run 83 ends its stage 36 tracks over the
-  pin-access reserve in 33 gcells (11 on layout run 75, 7 on layout run
-  71, none on run 69). Detailed routing leaves no violation, and the
-  routing check and DRC of sign-off run ``full15`` passed. Twenty-four of the gcells lie at the
-  west ends of the array's channels, with 26 horizontal tracks, eight over
-  the macros, each a single TopMetal1 track where the reserve leaves one
-  track a gcell, and one in the south strip. A base without that reserve
+  corner, and setup at +0.257 ns (an engine's read data to its write data)
+  and +0.416 ns (the ``dout[11]`` late budget), both at the slow corner.
+* Global routing of layout run 86 ends its stage 25 tracks over the
+  pin-access reserve in 24 gcells (36 on layout run 83, 11 on layout run
+  75, 7 on layout run 71, none on run 69). Detailed routing leaves no
+  violation, and the routing check and DRC of sign-off run ``full17``
+  passed. Twenty-two of the gcells lie in the array's channels, with 22
+  horizontal tracks and one vertical, one over the macros, a single
+  TopMetal1 track where the reserve leaves one track a gcell, and one in
+  the south strip. A base without that reserve
   ended global routing with none, but left a later metal-only change too
   few free tracks over the macros (ECO 1 moved 185 nets against its goal
   of 150), so the reserve stays.
 * The timing models of the hand-off views differ from the flat timing of
   the final netlist by up to 53 ps at the ``spi_cs_n`` setup and hold
-  checks (read-back of the views of layout runs 69, 71, 75 and 83; up to
+  checks (read-back of the views of layout runs 69, 71, 75, 83 and 86; up to
   97 ps on layout run 46), against 20 ps elsewhere.
-* 1,034 DRC markers where a bond pad meets its pad cell lie inside black
-  boxes and were not counted.
+* Sign-off's DRC takes the kit's pad cells, bond pads, corners, I/O
+  fillers and SRAMs as black boxes: it checks this layout against their
+  pins and metal, not against what is drawn inside them, and it notes and
+  does not count 1,034 markers where a bond pad meets its pad cell. The
+  project's I/O ring check (``make pad-ring-drc``) runs the kit's main and
+  extra rules on the band from the die edge to 380 um inside it with the
+  cells' own layout, and finds no marker that the kit's cells alone do not
+  give at the same places, on both levels of release 1.5. The kit's cells
+  alone give 15,025 markers there, all of recommended or bond-pad rules
+  (Pad.kR, Pad.fR, Pad.d1R, Pad.aR) or the seal ring cut at a tile's edge
+  (Seal.n); they are listed and not counted. The SRAMs lie outside that
+  band and are not checked with their own layout.
 * The antenna check could not judge the inputs of the bond pads and of
   ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
 * The IR drop is static with ideal supplies at the pads. Dynamic drop and

@@ -131,6 +131,9 @@ E10  ECO 1 stage on run 82a      not timed    not timed    not timed   n/a      
 E11  ECO 1 on run 83             +0.369       0.0          +0.025      n/a       0      not kept
 84   GDS, clean checkout again   +0.369       0.0          +0.027      36        0      2,254,430
 E12  ECO 1 on run 84             +0.369       0.0          +0.025      n/a       0      2,255,000
+85   GDS, commit 6e00552         +0.369       0.0          +0.027      36        0      not kept
+86   GDS, clean checkout         +0.257       0.0          +0.027      25        0      2,254,675
+E13  ECO 1 on run 86             +0.257       0.0          +0.027      n/a       0      2,255,245
 ===  ==========================  ===========  ===========  ==========  ========  =====  ==============
 
 The WNS of runs 11 to 13 is the main clock group's; with the forwarded
@@ -270,6 +273,16 @@ sign-off runs", section 14). Run 84 is the release run made again on a
 clean checkout of commit 1ebb2f3, with the same final DEF as run 83 and the
 whole sign-off ``full16``, and run E12 is ECO 1's stage on it with
 ``eco1-g`` (same record, section 15).
+Run 85 is ``make gds`` on commit 6e00552 (release 1.4's layout scripts),
+whose final DEF after the last repair equals run 84's (sha256
+2839411...); its final filled GDS is the bad input on which the I/O ring
+rule check fails (record "The project's own checks on bad inputs"), and
+its figures are run 84's. Run 86 is ``make signoff`` on a clean checkout of
+commit 8e782ed, the release run of release 1.5, with the whole sign-off
+``full17``, and run E13 is ECO 1's stage on it with ``eco1-h`` (record
+"Whole sign-off runs", section 16). Run 86's placement is run 83's; the
+five vias that it no longer draws inside the VDD pads moved two cells in
+the tree's legalization, and its routing differs from there on.
 
 The cell area includes the 13 SRAM macros (1,251,466 um2) and counts
 against the core of 3.928 mm2.

@@ -299,3 +299,44 @@ Note that a net left out of the SPEF is not an error for the timer, which
 then times it with its pin loads only and so shortens the path. The check
 therefore stops on any driver along a measured data or clock path that the
 SPEF does not annotate.
+
+I/O ring rule check
+-------------------
+
+``scripts/pad_ring_drc.py`` (``make pad-ring-drc``) runs the kit's main
+and extra rule decks on the band of the I/O ring with the pad cells' own
+layout in it, tile by tile, and counts each marker that the kit's cells
+alone, at the same places, do not give. It was run on two bad inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/pad_ring_drc.py``, all 24 tiles
+     - the final filled GDS after the last repair of layout run 85, which
+       is release 1.4's layout made again on commit 6e00552 (the same
+       final DEF as run 84), with the power grid's TopVia2 arrays over the
+       core-side pins of the five VDD pads
+     - ``RULE TV2.a 987`` and ``RULE TV2.b 2504`` in tiles S0, W0, S3, S4,
+       E2 and N3, the first at (282.550, 329.190) um at the west VDD pad,
+       ``TOTAL 3491 markers counted in 24 tiles, 15025 of the kit's own``,
+       ``PAD RING DRC FAIL``, exit 1, in 3,449 s with one tile at a time
+   * - ``scripts/pad_ring_drc.py --only S3 --expect-rule TV2.a`` (``make
+       pad-ring-drc-bad-input``)
+     - ``scripts/pad_ring_bad_input.py`` on the final filled GDS of layout
+       run 86: a second array of 33 x 7 TopVia2 cuts on the grid's
+       1.96 um pitch over the core-side pin of the south VDD pad at x =
+       1,210 um
+     - ``TILE S3 counted 696 kit's own 534 TV2.a 196, TV2.b 500``, ``PAD
+       RING DRC FAILS AS EXPECTED on TV2.a``, in 78 s
+
+The unchanged final layouts of run 86 and of ECO 1 on it pass with no
+marker counted, and with the same 15,025 markers of the kit's own as run
+85: Pad.kR (13,608, TopVia2 under the bond pads' opening), Pad.fR on six
+metals (1,162, where a bond pad meets its pad cell), Pad.d1R (222), Pad.aR
+(9) and Seal.n (24, the seal ring cut open at the tile's edge). A marker
+on a line between two tiles is counted in both, so these counts are of
+distinct markers per tile, summed over the tiles.
